@@ -1,0 +1,332 @@
+Saltpan-VRC interface
+=====================
+
+This document gives everything that you see at the ports and registers of
+``saltpan_vrc``, and the outcome wherever two requests can meet on one
+address or resource. The arithmetic behind the pixel values is in
+``doc/specification.rst``. Widths are given for LANES = 4.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - west
+     - Core clock, 1.5 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - Core reset, active low
+   * - ``vox_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - Voxel beat valid
+   * - ``vox_ready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - Voxel beat accepted when both are high
+   * - ``vox_data``
+     - in
+     - 64
+     - ``clk``
+     - west
+     - Datum of lane j in bits 16j+15 to 16j: c in the upper byte, a in the lower
+   * - ``pix_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - Pixel beat valid
+   * - ``pix_ready``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - Pixel beat taken when both are high
+   * - ``pix_last``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - Last beat of a section's readout
+   * - ``pix_data``
+     - out
+     - 96
+     - ``clk``
+     - east
+     - Ray of lane j in bits 24j+23 to 24j: C in the upper 12 bits, A in the lower 12
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - south
+     - Fabric clock, 400 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - south
+     - Fabric reset, active low
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     -
+     - ``hclk``
+     - south
+     - AHB-Lite slave inputs
+   * - ``ahb_hreadyout``, ``ahb_hrdata[31:0]``, ``ahb_hresp``
+     - out
+     -
+     - ``hclk``
+     - south
+     - AHB-Lite slave outputs
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - 1 in scan shift, 0 in functional mode
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - Scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     - ``clk``
+     - south
+     - Scan chains 0 to 15
+
+Voxel stream
+------------
+
+A beat is transferred on a rising edge of ``clk`` at which ``vox_valid`` and
+``vox_ready`` are both high. The source must hold a beat until it is taken,
+and may insert gaps of any length. ``vox_ready`` never depends on
+``vox_valid`` in the same cycle. Each section is D x B beats in the order of
+``doc/specification.rst`` with no header, so the block counts beats against
+the active geometry.
+
+``vox_ready`` is low:
+
+- while ``rst_n`` is low, at once and without a clock edge,
+- before a section's first beat until a geometry set is pending,
+- during the N/LANES + 1 flush cycles at the end of each section,
+- before a beat that completes a composited position, while the readout of
+  an earlier section has not issued all its reads.
+
+Pixel stream
+------------
+
+After each section the block sends B beats in raster order of the rays.
+Beat r holds the rays of line r / (N/LANES) and data (r mod (N/LANES)) x
+LANES + j. ``pix_last`` is high on beat B-1. A beat is taken on a rising edge
+of ``clk`` at which ``pix_valid`` and ``pix_ready`` are both high. Once
+``pix_valid`` is high it stays high, with ``pix_data`` and ``pix_last``
+unchanged, until the beat is taken. ``pix_ready`` may fall at any time,
+including while the readout overlaps the next section. Holding the pixel
+stream back delays the next section's third slice, never its first two.
+
+AHB-Lite slave
+--------------
+
+The slave takes 32-bit transfers (``ahb_hsize`` = 2) at word-aligned
+addresses. A transfer starts when ``ahb_hsel``, ``ahb_htrans[1]`` and
+``ahb_hready`` are high. IDLE and BUSY transfers get a zero-wait OKAY. A
+valid transfer holds ``ahb_hreadyout`` low for the crossing into the core
+domain (typically four to six ``hclk`` cycles) and then ends with OKAY or
+ERROR. ``ahb_hrdata`` is valid in the last cycle of an OKAY read. ERROR is
+the usual two-cycle response, ``ahb_hresp`` high first with
+``ahb_hreadyout`` low and then with it high.
+
+A transfer ends with ERROR and has no effect when:
+
+- its address is not in the map below, its ``ahb_hsize`` is not 2, or its
+  address is not word aligned,
+- it writes ID or STATUS,
+- it writes a table entry while STATUS.ACTIVE is 1,
+- it writes 1 to CONTROL.COMMIT while STATUS.PENDING is 1, or while DEPTH is
+  outside 3 to 256,
+- the core is in reset or its reset has not yet been seen released (see
+  Resets),
+- the fabric half is in reset, including the two ``hclk`` cycles after
+  ``hresetn`` rises.
+
+The first five cases are decided without a crossing and take no wait
+state before the ERROR response.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - R
+     - 0x53560100 + LANES
+     - Block identity and LANES
+   * - 0x004
+     - CONTROL
+     - W
+     - 0
+     - Bit 0 COMMIT, write 1 to commit the shadow geometry. Reads 0
+   * - 0x008
+     - STATUS
+     - R
+     - 0
+     - Bit 0 PENDING, bit 1 ACTIVE, bit 2 READOUT, bits 31 to 16 SECTIONS
+   * - 0x010
+     - LEVEL
+     - RW
+     - 0
+     - Bits 1 to 0, resolution level
+   * - 0x014
+     - DEPTH
+     - RW
+     - 0
+     - Bits 8 to 0, slices per section, 3 to 256
+   * - 0x020
+     - X_OFFSET
+     - RW
+     - 0
+     - Bits 15 to 0, signed, 2^-16 datum
+   * - 0x024
+     - X_DRIFT
+     - RW
+     - 0
+     - Bits 19 to 0, signed, 2^-16 datum per slice
+   * - 0x028
+     - X_SLOPE
+     - RW
+     - 0
+     - Bits 15 to 0, signed, 2^-16 datum per slice and datum
+   * - 0x030 to 0x038
+     - Y_OFFSET, Y_DRIFT, Y_SLOPE
+     - RW
+     - 0
+     - As for x
+   * - 0x040
+     - Z_OFFSET
+     - RW
+     - 0
+     - Bits 15 to 0, signed
+   * - 0x044
+     - Z_DRIFT
+     - RW
+     - 0
+     - Bits 19 to 0, signed
+   * - 0x400 + 4e
+     - X_TABLE[e]
+     - RW
+     - none
+     - Entry e = 0 to 31: bits 26 to 18 tap t2, 17 to 9 tap t1, 8 to 0 tap t0, each u1.8
+   * - 0x480 + 4e
+     - Y_TABLE[e]
+     - RW
+     - none
+     - As X_TABLE
+   * - 0x500 + 4e
+     - Z_TABLE[e]
+     - RW
+     - none
+     - As X_TABLE
+
+Signed fields read back sign-extended to 32 bits, and unused bits read 0.
+The geometry registers (LEVEL to Z_DRIFT) are the shadow set. Reads return
+the shadow set, never the active one. STATUS.PENDING is 1 while a committed
+set waits for its section's first beat. STATUS.ACTIVE is 1 from the cycle
+after a section's first beat until its last flush beat has passed stage 23.
+STATUS.READOUT is 1 while a readout has reads left to issue. STATUS.SECTIONS
+counts the readouts that have sent ``pix_last``, modulo 65536. The tables are
+not reset and hold their contents through either reset.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Shadow register write while a section runs
+     - OKAY. The running section and a pending set are unchanged
+   * - COMMIT while a set is pending
+     - ERROR. The pending set is unchanged
+   * - COMMIT and a section's first beat
+     - Cannot meet: the first beat is taken only while a set is pending, and
+       that set is copied in the same cycle
+   * - Table write while STATUS.ACTIVE is 1
+     - ERROR, the table is unchanged
+   * - Table write in the cycle in which the core takes a section's first beat
+     - The write is decided first: it completes with OKAY and the section
+       uses the new entry. Which cycle the write reaches the core in
+       depends on the crossing, so the host must not rely on the order
+   * - Table read while a section runs
+     - OKAY, returns the entry
+   * - Pixel back-pressure during the overlapped readout
+     - The next section's first two slices flow. Its first composited beat
+       waits until every read of the readout is issued
+   * - Readout of a level-0 section followed by short coarse sections
+     - Each readout keeps its own level and length. A later section's
+       composited beats wait for it, so no ray is overwritten before it is read
+   * - Flush beats while the readout is held
+     - The flush of a section follows its composited beats, which already
+       waited for the earlier readout, so flush beats never overwrite unread rays
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ``rst_n`` falls during a section or a readout
+     - ``vox_ready`` and ``pix_valid`` fall at once. The section and the
+       readout are abandoned. The geometry registers return to zero, no set
+       is pending and SECTIONS is 0. The tables keep their contents
+   * - ``rst_n`` falls during an AHB access
+     - The access ends with ERROR. A write in it may or may not have taken
+       effect before the reset, and is never repeated
+   * - AHB access while ``rst_n`` is low
+     - ERROR without a crossing
+   * - First AHB access after ``rst_n`` rises
+     - ERROR until the core's ready level has crossed to the fabric, which
+       takes at most 4 ``clk`` cycles and 3 ``hclk`` cycles. An access in the
+       first ``hclk`` cycle after ``rst_n`` rises always ends with ERROR, and
+       one that starts 8 or more ``hclk`` cycles later completes normally
+   * - First voxel beat after ``rst_n`` rises
+     - Not taken until a geometry set has been committed
+   * - ``hresetn`` falls during a section
+     - The section, the readout and both streams continue unchanged
+   * - ``hresetn`` falls during an AHB access
+     - The access ends with ERROR within two ``hclk`` cycles. A write in it
+       may or may not take effect, and is never repeated. After that
+       ``ahb_hreadyout`` is high and ``ahb_hresp`` low while ``hresetn`` is low
+   * - First AHB access after ``hresetn`` rises
+     - An access whose address phase lies in the first two ``hclk`` cycles
+       after ``hresetn`` rises ends with ERROR. Later accesses complete normally

@@ -1,0 +1,488 @@
+Saltpan-VRC specification
+=========================
+
+Saltpan-VRC is one slice of a perspective volume renderer. It takes a stream
+of pre-classified voxels from a multiresolution volume store, resamples them
+with a separable three-tap convolution and composites the samples front to
+back into 4,096 ray accumulators. When a section is complete you read the
+accumulators out as a pixel stream for the warp unit. The block is one flat
+level, ``saltpan_vrc``, implemented in ASAP7 and closed at 667 ps (1.5 GHz) on
+the core clock at the SS corner, 0.63 V, 100 C.
+
+The resampling follows "A Real-Time Volume Rendering Architecture Using an
+Adaptive Resampling Scheme for Parallel and Perspective Projections" (Ogata,
+Ohkami, Lauer, Pfister): multiresolution datasets (section 3.3), kernel
+centers with valid flags and offset-addressed weight tables (section 4.2) and
+the adaptive pipelined convolver with variable line and slice delays
+(section 4.3).
+
+Ports, registers and the transfer rules that you see from outside are in
+``doc/interface.rst``. This document describes what the block computes and
+how it is built.
+
+Parameters
+----------
+
+``LANES`` is the number of samples per cycle and the only sizing parameter.
+It is 4 in the delivered design. The RTL also elaborates and runs at 2 and 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value at LANES = 4
+     - General rule
+   * - Voxel beat
+     - 64 bits
+     - 16 x LANES bits
+   * - Pixel beat
+     - 96 bits
+     - 24 x LANES bits
+   * - Data per line at level L
+     - 64, 32, 16, 8
+     - N = 64 >> L
+   * - Beats per line
+     - 16, 8, 4, 2
+     - N / LANES
+   * - Beats per slice
+     - 1,024, 256, 64, 16
+     - B = N x N / LANES
+   * - Flush beats per section
+     - 17, 9, 5, 3
+     - N / LANES + 1
+   * - Pixel beats per section
+     - 1,024, 256, 64, 16
+     - B
+
+Sections and levels
+-------------------
+
+A section is a window of N x N data of one resolution level L (0 to 3) and D
+slices (3 to 256). Level 0 is the finest grid, and each coarser level halves
+the data per line. The level and the depth are fixed for the whole section.
+
+The voxels of a section arrive slice by slice, line by line, in increasing x.
+Beat i of line y of slice s carries the data x = i x LANES + j in lane j
+(j = 0 to LANES-1). Each datum is 16 bits. Bits 15 to 8 hold the
+opacity-weighted intensity c and bits 7 to 0 the opacity a, both u0.8.
+
+Each datum of the window is the kernel center of one ray, and each ray owns
+one accumulator (section 4.2 of the paper). Rays are bound to their kernel
+centers once per section. Centers on the window's border (x or y equal to 0
+or N-1) and in the first and last slice are never valid, because one of their
+neighbors lies outside the window. So that every datum of the volume is a
+valid center in exactly one section, the host steps windows by N-2 data in x
+and y, and sections by D-2 slices in z. The warp unit discards the border
+rays, which always read C = A = 0.
+
+Resampling arithmetic
+---------------------
+
+All values are unsigned fixed point. Voxel components are u0.8, the three
+taps of a weight entry are u1.8 (0 to 511/256), and every intermediate
+result is u0.12.
+
+The three passes are evaluated for every datum of the window. For input
+slice s, line y and datum x, with v the c or the a component and zero
+outside the window:
+
+.. code-block:: text
+
+   X(s,y,x) = R4( t0 v(s,y,x-1) + t1 v(s,y,x) + t2 v(s,y,x+1) )   taps of X_TABLE[ix(x,s)]
+   Y(s,y,x) = R8( t0 X(s,y-1,x) + t1 X(s,y,x) + t2 X(s,y+1,x) )   taps of Y_TABLE[iy(y,s)]
+   Z(c,y,x) = R8( t0 Y(c-1,y,x) + t1 Y(c,y,x) + t2 Y(c+1,y,x) )   taps of Z_TABLE[iz(c)]
+
+   R4(p) = min(4095, (p + 8) >> 4)
+   R8(p) = min(4095, (p + 128) >> 8)
+
+X and Y are zero for lines outside 0 to N-1. The passes run separately on the
+c and a components with the same taps, so each lane holds six 8 x 9
+multipliers for x and twelve 12 x 9 multipliers for y and z. Tap t0 always
+weights the lower neighbor (x-1, y-1, or the older slice c-1).
+
+Z is formed for the center slices c = 1 to D-2, so a section composites D-2
+slices. The compositor updates the accumulator (C, A) of ray (y, x) with the
+sample (c', a') = Z(c, y, x) of both components, using the old A in both
+lines:
+
+.. code-block:: text
+
+   C = min(4095, C + ((c' (4096 - A) + 2048) >> 12))
+   A = min(4095, A + ((a' (4096 - A) + 2048) >> 12))
+
+At c = 1 the accumulator is taken as zero. An invalid sample leaves the
+accumulator unchanged, so a ray whose sample at c = 1 is invalid starts from
+zero.
+
+Positions, phases and valid flags
+---------------------------------
+
+The position generator gives each sample its offset from the ray's kernel
+center. Offsets are signed integers in units of 2^-16 of a datum of the
+section's level. For datum x of line y in input slice s:
+
+.. code-block:: text
+
+   offx(x,s) = X_OFFSET + s X_DRIFT + s x X_SLOPE
+   offy(y,s) = Y_OFFSET + s Y_DRIFT + s y Y_SLOPE
+   offz(s)   = Z_OFFSET + s Z_DRIFT
+
+With the register widths of ``doc/interface.rst`` (16-bit offsets and
+slopes, 20-bit drifts) every offset lies within 660,000,000 in magnitude, so
+32-bit signed arithmetic never overflows. A perspective projection whose eye
+lies E slices in front of the section's first slice and above datum xe has
+X_SLOPE = 65536/E and X_DRIFT = -xe X_SLOPE. A parallel projection has both
+at zero, and its offset is the constant X_OFFSET.
+
+An offset is rounded half up to 1/32 of a datum, and the phase indexes the
+weight table:
+
+.. code-block:: text
+
+   phase(off)  = floor((off + 1024) / 2048)
+   inrange     = -16 <= phase <= 15
+   index       = min(max(phase, -16), 15) mod 32
+
+So entry 0 is offset 0, entries 1 to 15 are positive offsets and entries 16
+to 31 are the offsets -16/32 to -1/32. An out-of-range phase is clamped to
+the nearest end of the table.
+
+``ix(x,s)`` and ``iy(y,s)`` are the indices of offx and offy, and ``iz(c)``
+that of offz(c). The sample at center slice c is valid when all of these
+hold:
+
+- 1 <= x <= N-2 and 1 <= y <= N-2,
+- offx(x,c), offy(y,c) and offz(c) are in range.
+
+Note that the x and y passes of slice s use the phases of slice s, because
+their results serve the centers s-1, s and s+1. The valid flag and the z
+phase belong to the center slice c.
+
+Section depth rule
+^^^^^^^^^^^^^^^^^^
+
+A ray drifts from its bound center as the perspective grid scales. Once its
+offset passes half a datum its samples are invalid and the ray stops
+accumulating. To keep every ray of a section valid, you choose D so that
+|offx| and |offy| stay below 31744 (15.5/32 of a datum) for every center of
+the window at c = D-2. For the eye model above with the eye over the window
+(|x - xe| <= N), that is D <= 2 + 31744 E / (65536 N) at zero X_OFFSET.
+At level 0 with the eye 128 slices away this allows D <= 2 + 0.97, so
+perspective sections at level 0 are kept to three slices, and the level is
+raised as the grid scales (section 3.3 of the paper).
+
+Pipeline
+--------
+
+Every voxel beat, and every flush beat, advances the convolver by one
+position. Each position passes through a fixed pipeline of 24 stages, one
+cycle each. Stage 0 is the cycle in which the beat is registered at the
+ingress, and stage 23 is the cycle in which the accumulator write of the
+sample that the beat completes is presented at the SRAM pins. The latency is
+23 cycles at every level and every LANES, whatever the gaps in the voxel
+stream.
+
+A beat completes the samples of one earlier beat position. The x pass of
+position p needs datum x+1, which arrives with beat p+1, and the y pass of a
+line needs the next line. Beat g of a section (counting flush beats)
+therefore completes the sample position q = g - N/LANES - 1. The line delay
+and the slice memories hold data, and add no latency. At the end of a section
+N/LANES + 1 flush beats of zero data complete the last line and the last
+beat. In the first N/LANES + 1 beats of a section the pipeline completes no
+position.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 0
+     - Voxel beat registered at the west edge
+   * - 1
+     - Lane split, x-1 and x+1 neighbors over the lane links, zero at line ends
+   * - 2 to 4
+     - x pass: products, sum, rounding and saturation
+   * - 5
+     - Line delay read and write
+   * - 6 to 8
+     - y pass
+   * - 9
+     - Slice memories read (slices s-1 and s-2 of the position)
+   * - 10
+     - Read data registered in the pin channel
+   * - 11
+     - Slice s written (at LANES = 8, stage 10); data carried east
+   * - 12 to 14
+     - z pass
+   * - 15 to 19
+     - Transport to the accumulator memories
+   * - 20
+     - Accumulator read (stage 19 in the case below)
+   * - 21 to 22
+     - 1-A, two products, sum, rounding and saturation
+   * - 23
+     - Accumulator write
+
+Logic may move between stages to balance them, but no stage is added or
+removed. The ingress schedule, the compositor's write-back order and the
+memory-side prefetch all depend on this latency.
+
+Line delays
+^^^^^^^^^^^
+
+Each lane holds two line delays of X results, each of N/LANES entries at the
+section's level (16, 8, 4 or 2 at LANES = 4). They are circular buffers that
+one pointer addresses for both reading and writing, and the pointer wraps at
+the level's length (section 4.3 of the paper).
+
+Memories
+--------
+
+All twelve memories are ``fakeram_256x128``: 256 words of 128 bits, one
+read-write port, no write mask. Each stands behind the wrapper
+``sram_256x128``, whose clock is gated by its access enable. A memory sees a
+read and a write of one position at fixed stages, so the schedule below
+proves that no gap pattern in the voxel stream can make two accesses meet on
+one port.
+
+Positions q of a slice are numbered 0 to B-1. The memory phase of q is
+q mod P, where P is 4 at LANES = 2 and 4, and 2 at LANES = 8. Because B and
+D x B are multiples of P, phases follow each other cyclically through
+slices and sections, so two positions on one memory are at least P beats and
+P cycles apart.
+
+.. list-table:: Word placement
+   :header-rows: 1
+
+   * - LANES
+     - Memories of position q
+     - Address
+     - Part of the word
+   * - 2
+     - phase q mod 4
+     - q >> 3
+     - half (q >> 2) & 1, 50 bits each
+   * - 4
+     - phase q mod 4
+     - q >> 2
+     - whole word
+   * - 8
+     - phase q mod 2, lanes 0 to 3 and 4 to 7 on two memories
+     - q >> 1
+     - whole word
+
+Slice memories
+^^^^^^^^^^^^^^
+
+Eight memories hold the y-pass results of the two previous slices. A lane's
+entry is 25 bits: the valid flag of the sample, then Y of c (12 bits), then Y
+of a (12 bits). At LANES = 4 a word holds one position in 100 of its 128
+bits. The memories form four pairs, one for each phase (two phases of two
+lane halves at LANES = 8). Within a pair, memory s mod 2 holds slice s.
+
+For position q of slice s, both memories of its pair are read at stage 9,
+giving slices s-1 and s-2. Slice s is written over slice s-2 at stage 11
+(stage 10 at LANES = 8). At LANES = 2 the write carries the other half of the
+word from the read.
+
+- No two accesses meet. The next position on the same memory arrives at least
+  P cycles later, so its accesses start at stage 9 + P, after stage 11 for
+  P = 4 and after stage 10 for P = 2.
+- A slice never reads a word before the previous slice has written it,
+  because the same position of the next slice comes at least B >= 8 cycles
+  later, and the write is at most two stages after the read.
+- At LANES = 2 the read of position q+4, which shares a word with q, comes
+  after the write of q, so the merged half is never stale.
+
+The valid flag is computed while slice c streams in and is stored with its
+Y word, so the z pass of center c reads it with Y(c). The z phase of c is
+kept in a register for one slice.
+
+Accumulator memories
+^^^^^^^^^^^^^^^^^^^^
+
+Four memories hold the accumulators. A lane's entry is {C, A}, 24 bits. At
+LANES = 4 memory q mod 4 holds position q, so a word is one beat of all
+lanes and every sample is written at its own stage 23.
+
+The read is at stage 20 and the write at stage 23. At the first composited
+slice the read value of the position is replaced by zero.
+
+- At P = 4 the next position on the same memory reads at stage 20 at least 4
+  cycles later, after the write at stage 23, and no read and write meet.
+- At P = 2 (LANES = 8) the read of position q+2 would meet the write of q
+  when q+2 arrives exactly 3 cycles after q. In that case the read is issued
+  one cycle early, at stage 19, and its data is held for a cycle. The earlier
+  cycle is free, because q has read two cycles before, and q-2 arrives at
+  least 2 cycles before q and so writes at least one cycle before.
+- At LANES = 2 the write carries the other half of the word as read at
+  stage 20. Position q+4 reads after q has written, and q-4 has written before
+  q reads, so no half is lost.
+- The next slice reads a word at least B >= 8 cycles after the previous
+  slice has read it, and so after its write.
+
+Readout and section overlap
+---------------------------
+
+When the last flush beat of a section has passed stage 23, the readout reads
+the accumulators in raster order, one position per beat, with ``pix_last``
+on position B-1. The readout keeps its own copy of the section's level.
+
+The next section can start meanwhile. Its first two slices only fill the
+slice memories and never touch the accumulators. The ingress holds
+``vox_ready`` low before any beat that completes a composited position (and
+before a flush beat) while an earlier readout has not issued all of its
+reads. Reads and composites therefore never share an accumulator memory,
+and a section can never overwrite rays that are still to be read.
+
+With back-to-back level-0 sections and the pixel stream never held, the
+readout of 1,024 words ends long before the next section's third slice, and
+``vox_ready`` never drops. Short coarse sections after a level-0 section wait
+for its readout instead (1,024 cycles).
+
+Geometry set and commit
+-----------------------
+
+The geometry registers form a shadow set that you can write at any time. A
+write of 1 to CONTROL.COMMIT copies the shadow set into the pending set and
+sets STATUS.PENDING. A section's first beat copies the pending set into the
+active set and clears PENDING. Before a section's first beat ``vox_ready`` is
+low until a set is pending, so every section runs with one complete set. A
+commit while a set is already pending ends with ERROR.
+
+The weight tables have one copy. A table write while a section is active
+ends with ERROR and changes nothing, so you write tables between sections.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 667 ps
+     - Everything except the AHB slave
+   * - ``hclk``
+     - 2.5 ns, asynchronous to ``clk``
+     - AHB slave and its half of the handshake
+   * - shift clock on ``clk``
+     - 10 ns
+     - Scan shift, all flops on ``clk`` through the test clock mux
+
+The configuration registers and the weight tables are in the core domain,
+because every lane reads them every cycle. An AHB access crosses by a
+four-phase request and acknowledge handshake with two-flop synchronizers.
+The data, address and response words are held stable while they cross, and
+are qualified by the synchronized request or acknowledge.
+
+Resets
+------
+
+Each domain has its own active-low reset, ``rst_n`` for the core and
+``hresetn`` for the fabric. Each is asserted asynchronously and released
+through a two-flop synchronizer in its own domain. Control state is reset,
+datapath registers and the weight tables are not. The geometry registers
+are reset to zero and no set is pending.
+
+``vox_ready`` and ``pix_valid`` are forced low at their pins by the core
+reset synchronizer's asynchronous output, because the flops behind them have
+only a synchronous reset. A core reset abandons the section and the readout
+in progress.
+
+The core half of the handshake is held in reset until its synchronizer
+shows that the fabric half has dropped its request. The fabric half ends an
+outstanding access with ERROR as soon as it sees the core's ready level
+fall, and it answers every access with ERROR while that level is low. The
+same level decides both, so a short core reset can neither repeat a write
+nor end one with OKAY that did not happen. A fabric reset alone leaves a
+running section and its readout untouched.
+
+Modes, scan and clock gating
+----------------------------
+
+The modes are ``func`` and ``shift``. In ``func`` both ``test_mode`` and
+``scan_en`` are 0. In ``shift`` ``test_mode`` is 1 and the fabric-domain
+flops are clocked from ``clk`` through the clock-mux wrapper
+``clock_mux``, so all flops shift on one clock and need no lockup latches.
+
+The flow swaps every flop with a synchronous or no reset for a scan flop
+after the floorplan and stitches 16 chains by placement, balanced within one
+flop, from ``scan_in[k]`` to ``scan_out[k]`` on the south edge. ASAP7 scan
+flops have no asynchronous reset, so the synchronizers (asynchronous reset
+flops) stay out of the chains, and the reset synchronizers have a
+test-mode bypass.
+
+Clock gates are ICG cells behind the wrapper ``clock_gate``. There is one
+for each lane's stage group, enabled by the valid bit of that group's
+position, and one for each memory, enabled by its access. ``scan_en`` drives
+their test enable, so they pass the clock while shifting.
+
+Floorplan and clocking
+----------------------
+
+The outline is 1.5:1 wide. Its core area is the synthesized standard-cell
+area plus the twelve SRAMs (12 x 16.72 x 84.0 = 16,854 um2) over 64%, plus
+the keep-out. The keep-out is a square at the north-east corner of the core
+with a side of one fifth of the core height, holding no cells and no M1 to
+M7 shapes. The figures of the first synthesis and the resulting outline are
+in ``runs/``.
+
+The SRAMs are 84 um tall, half the core height, so they set the
+arrangement. The slice memories stand at the west edge in two tiers of
+four, one at the north edge and one at the south edge. Within a tier the two
+memories of one phase face each other across a pin channel (orientations MY
+and R0), and each channel holds that phase's read and write registers, so
+that only positions, addresses and controls cross the tier. The accumulator
+memories form one tier of four against the east edge below the keep-out,
+arranged in the same way with channels open at both ends. The convolver
+lanes lie as horizontal bands between the two groups, the compositors at
+the accumulator tier, and the register file, tables and position generator
+in the south-east, next to the AHB pins.
+
+The voxel pins are on the west edge (M6), the pixel pins on the east edge
+below the keep-out (M4 and M6) and the AHB and scan pins on the south edge
+(M5 and M7). Signals use M2 to M7. The power grid has M1 and M2 rails, M5
+and M6 straps and an M7 to M9 mesh, with the supply pins on M9.
+
+Stage budget
+^^^^^^^^^^^^
+
+Every arithmetic stage is budgeted at about 410 ps of LVT logic at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Period
+     - 667
+   * - Setup uncertainty
+     - -20
+   * - Scan flop clock-to-output at SS
+     - -112
+   * - Setup time
+     - -25
+   * - 5% late derate on data, and on the clock path difference
+     - -35 to -55
+   * - Wire
+     - -20
+   * - Logic
+     - about 410
+
+SLVT cells are used only where placed timing shows the need, within the
+limit of 35% of cells. The worst path of each arithmetic stage of the
+convolvers and the compositor must lie within 133 ps (a fifth of the
+period) of the others on the routed database.
+
+Fanout
+^^^^^^
+
+Weights, phases, the level and the valid flags are registered per lane and
+per channel. A y or z weight bit drives 12 partial-product gates in one
+channel, and the scan flop's single output also drives the next scan input,
+so each copy has about 13 sinks. Synthesis keeps these copies. Further
+copies are made from placed timing, and no datapath register may drive more
+than 24 sinks in the placed design.
