@@ -95,7 +95,7 @@ outside the window:
    R4(p) = min(4095, (p + 8) >> 4)
    R8(p) = min(4095, (p + 128) >> 8)
 
-X and Y are zero for lines outside 0 to N-1. The passes run separately on the
+X and Y are zero for lines outside 0 to N-1. These zeros reach only the border centers, which are never valid, so no pixel depends on them. The passes run separately on the
 c and a components with the same taps, so each lane holds six 8 x 9
 multipliers for x and twelve 12 x 9 multipliers for y and z. Tap t0 always
 weights the lower neighbor (x-1, y-1, or the older slice c-1).
@@ -128,7 +128,7 @@ section's level. For datum x of line y in input slice s:
    offz(s)   = Z_OFFSET + s Z_DRIFT
 
 With the register widths of ``doc/interface.rst`` (16-bit offsets and
-slopes, 20-bit drifts) every offset lies within 660,000,000 in magnitude, so
+slopes, 20-bit drifts) every offset lies within 661,000,000 in magnitude, so
 32-bit signed arithmetic never overflows. A perspective projection whose eye
 lies E slices in front of the section's first slice and above datum xe has
 X_SLOPE = 65536/E and X_DRIFT = -xe X_SLOPE. A parallel projection has both

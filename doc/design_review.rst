@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each row gives the failing case that was shown,
+its severity, the change made, and the test or run that covers it. A second
+set of cases (rows 12 to 15) came from reading the plan and the
+requirements later. The test names are the bench runs of ``design.json``
+and the project checks under ``tests/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 12 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Perspective, level 0, eye 128 slices away. Ray 32 has its kernel
+       center at datum 32 at slice 3 and at datum 33 at slice 5, so one
+       accumulator receives samples of two rays.
+     - Blocks perspective compositing
+     - Rays are bound to kernel centers once per section. Later slices use
+       the ray's offset from its center, and a sample is invalid once the
+       offset leaves the tables' range. The specification gives the
+       section-depth rule.
+     - Bench run ``perspective``, bit-exact against the model, with rays
+       that leave the range
+   * - 2
+     - Accumulator words packed as four beats of one lane. The first beat's
+       sample reaches the SRAM at cycle 26, or 36 after a 10-cycle pause.
+     - Blocks the fixed latency
+     - A word holds one beat across all lanes, with one memory per beat
+       phase, in both memory groups.
+     - ``tests/latency`` at every level with random gaps, on RTL and on the
+       final netlist
+   * - 3
+     - Reads and writes at fixed stages meet on one port after a 4-cycle
+       pause, and at 8 lanes the level-3 slice is 8 beats, so a read
+       overtakes the write-back.
+     - Costs a memory redesign
+     - Read and write of one position at most two stages apart on the
+       slice memories, read at stage 20 and write at 23 on the
+       accumulators, with the early read at stage 19 at 8 lanes. The
+       specification proves both, and the LANES = 2 and 8 schedules.
+     - SRAM wrapper assertion in every run, bench run ``stalls``,
+       ``tests/lanes`` at 2 and 8 lanes
+   * - 4
+     - ``pix_ready`` registered at its pin repeats or loses a beat with
+       ready 1, 1, 0, 1. A registered AHB address phase cannot give IDLE a
+       zero-wait OKAY.
+     - Blocks both protocols
+     - ``pix_ready`` drives the output hold enable and a skid register.
+       The address phase sets the next ``ahb_hreadyout`` and
+       ``ahb_hresp``. ``vox_ready`` is computed one beat ahead.
+     - Bench runs ``stalls`` and ``ahb`` under protocol assertions
+   * - 5
+     - Readout not overlapped and geometry refused during a section cost
+       about 1,100 idle cycles per level-0 section.
+     - Costs throughput
+     - The readout overlaps the next section's first two slices, and the
+       geometry has a shadow set that a commit hands to the next section.
+     - Bench run ``workload`` (FIGURE slice_cycles, sections back to back)
+   * - 6
+     - A 3.7 ns ``rst_n`` pulse during an AHB write makes the core perform
+       the write twice while the master gets ERROR.
+     - Blocks defined reset behaviour
+     - Four-phase handshake. The core half stays in reset until the fabric
+       has dropped its request, and the ERROR comes from the same ready
+       level.
+     - Bench run ``reset_core`` with short and long pulses and an access in
+       the first cycle after the reset ends
+   * - 7
+     - ``rst_n`` falls 50 ps after an edge, ``vox_ready`` stays high and a
+       beat is taken by logic that is being reset.
+     - Breaks the reset rule
+     - ``vox_ready`` and ``pix_valid`` are forced low at the pins by the
+       reset synchronizer's asynchronous output.
+     - Bench run ``reset_core`` with an edge-adjacent reset
+   * - 8
+     - Stacked slice tiers close every pin channel, so about 1,600 memory
+       nets leave on M6 alone. The north accumulator tier leaves two lanes
+       a 39 um strip.
+     - Costs a floorplan redesign
+     - Read and write registers in each channel, accumulators at the east
+       edge below the keep-out with open channels, another recorded
+       arrangement for a lower core.
+     - Placement and global-route run with congestion map and picture in
+       ``runs/``
+   * - 9
+     - 667 ps less uncertainty, setup, scan clock-to-output and derate
+       leaves 469 to 492 ps, so 450 ps of logic leaves too little wire.
+     - Costs a redesign after the stage map
+     - About 410 ps of LVT logic per arithmetic stage, SLVT only from placed
+       timing.
+     - Synthesis and placement timing per stage in ``runs/``
+   * - 10
+     - A weight bit drives 12 gates in each of two channels plus the scan
+       input (25 sinks), and synthesis merges equal lane copies into one
+       register of 96 sinks.
+     - Blocks the fanout target
+     - Copies per lane and per channel, kept through synthesis, and further
+       clones from placed timing.
+     - The project's fanout script on the placed and the routed design
+   * - 11
+     - The locked ``cells`` of 170,000 lets sign-off accept 255,000
+       synthesized cells.
+     - None
+     - Kept as a ceiling. The size target is the placed-instance count near
+       85,000, reported in the README.
+     - Cell counts at the first synthesis and at each run in ``runs/``
+   * - 12
+     - A level-0 section A is followed by level-3 sections B and C with
+       three slices. B finishes while A is still read out, and C's
+       composites overwrite words 0 to 15 although the pixel stream was
+       never held. B's first beat also changes the level that A's readout
+       needs.
+     - Loses rays
+     - The readout keeps its own level. Composited beats and flush beats
+       wait while any earlier readout still owes reads.
+     - Bench run ``stalls`` with the ``mixed`` case
+   * - 13
+     - Geometry writes during a section are both allowed and refused, and
+       a shadow set can be copied half written at the next first beat.
+     - Wrong images without an error
+     - Geometry is always writable into the shadow set. COMMIT hands a
+       complete set to the next section, ``vox_ready`` waits for it, and
+       only table writes during a section end with ERROR.
+     - Bench run ``ahb`` (commit while pending, table write while active)
+       and every programmed section
+   * - 14
+     - With D = 3 the flush beats of the next section write words 1,007 to
+       1,023 while the readout is held at word 1,010.
+     - Loses rays
+     - Flush beats obey the same wait as composited beats, and always
+       follow composited beats that already waited.
+     - Bench run ``stalls`` with ``mixed`` and random ``pix_ready``
+   * - 15
+     - Zero neighbors at window edges darken every section border, and
+       bit-exact tests cannot show it because the model uses the same
+       zeros.
+     - Visible artifact
+     - Border centers are never valid and windows overlap by two data in x
+       and y, as sections do in z. The host and warp unit rules are in the
+       specification.
+     - Model unit test of an invalid border ray, and every bench case
