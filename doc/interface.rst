@@ -310,13 +310,15 @@ Resets
        readout are abandoned. The geometry registers return to zero, no set
        is pending and SECTIONS is 0. The tables keep their contents
    * - ``rst_n`` falls during an AHB access
-     - The access ends with ERROR. A write in it may or may not have taken
-       effect before the reset, and is never repeated
+     - The access ends with ERROR, unless the core had already completed it
+       and its acknowledge had crossed, in which case it ends with OKAY. An
+       OKAY write has taken effect exactly once. A write that ends with
+       ERROR may or may not have taken effect, and is never repeated
    * - AHB access while ``rst_n`` is low
      - ERROR without a crossing
    * - First AHB access after ``rst_n`` rises
      - ERROR until the core's ready level has crossed to the fabric, which
-       takes at most 4 ``clk`` cycles and 3 ``hclk`` cycles. An access in the
+       takes at most 5 ``clk`` cycles and 3 ``hclk`` cycles. An access in the
        first ``hclk`` cycle after ``rst_n`` rises always ends with ERROR, and
        one that starts 8 or more ``hclk`` cycles later completes normally
    * - First voxel beat after ``rst_n`` rises
@@ -324,9 +326,10 @@ Resets
    * - ``hresetn`` falls during a section
      - The section, the readout and both streams continue unchanged
    * - ``hresetn`` falls during an AHB access
-     - The access ends with ERROR within two ``hclk`` cycles. A write in it
-       may or may not take effect, and is never repeated. After that
-       ``ahb_hreadyout`` is high and ``ahb_hresp`` low while ``hresetn`` is low
+     - The access ends with the two-cycle ERROR, starting at the next
+       ``hclk`` edge. A write in it may or may not take effect, and is never
+       repeated. While ``hresetn`` stays low and no transfer starts,
+       ``ahb_hreadyout`` is high and ``ahb_hresp`` low
    * - First AHB access after ``hresetn`` rises
      - An access whose address phase lies in the first two ``hclk`` cycles
        after ``hresetn`` rises ends with ERROR. Later accesses complete normally
