@@ -1,0 +1,56 @@
+# Outline from the netlist area
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Sum the cell and memory areas
+set cell_area 0.0
+set memory_area 0.0
+set memory_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set memory_area [expr {$memory_area + $area}]
+    incr memory_count
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+puts [format "Floorplan: standard-cell area %.1f um2" $cell_area]
+puts [format "Floorplan: %d memories, %.1f um2" $memory_count $memory_area]
+
+# Solve the core for 64% use, 1.5:1 and the corner keep-out
+# The keep-out side is a fifth of the height, so W x H = A + (H / 5)^2 with W = 1.5 H.
+set utilization 0.64
+set aspect 1.5
+set keepout_fraction 0.2
+set logic_area [expr {($cell_area + $memory_area) / $utilization}]
+set height [expr {sqrt($logic_area / ($aspect - $keepout_fraction * $keepout_fraction))}]
+
+# Snap the height to 2.16 um, a multiple of the row and of the M4 pitch
+# The memories then stand on M4 tracks at both the south and the north edge.
+set step [expr {round(2.16 * $dbu)}]
+set core_height [expr {int(ceil($height * $dbu / $step)) * $step}]
+set core_width [expr {$core_height * 3 / 2}]
+set keepout_side [expr {$core_height / 5.0 / $dbu}]
+set keepout_area [expr {$keepout_side * $keepout_side}]
+puts [format "Floorplan: logic share %.1f um2, keep-out %.2f um square, %.1f um2" \
+  $logic_area $keepout_side $keepout_area]
+puts [format "Floorplan: core %.3f x %.3f um, %.1f um2" \
+  [expr {double($core_width) / $dbu}] [expr {double($core_height) / $dbu}] \
+  [expr {double($core_width) * $core_height / ($dbu * $dbu)}]]
+
+# Keep the die at 1.5:1 with a margin of 2.16 um north and south
+set margin_y $step
+set margin_x [expr {$step * 3 / 2}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+proc to_microns {value} {
+  return [format "%.3f" [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+}
+set ::env(DIE_AREA) "0 0 [to_microns $die_width] [to_microns $die_height]"
+set ::env(CORE_AREA) "[to_microns $margin_x] [to_microns $margin_y] \
+  [to_microns [expr {$margin_x + $core_width}]] [to_microns [expr {$margin_y + $core_height}]]"
+puts "Floorplan: die $::env(DIE_AREA)"
+puts "Floorplan: core $::env(CORE_AREA)"
