@@ -8,12 +8,18 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {"top": "saltpan_vrc_tb",
+            "files": ["tb/saltpan_ahb_checker.sv", "tb/saltpan_stream_checker.sv", "tb/saltpan_vrc_tb.sv"],
+            "inc": [], "data": ["tests/cases"], "seconds": 10, "timescale": "1ns/1ps",
+            "plusargs": ["+test=workload", "+test=level0", "+test=level1", "+test=level2", "+test=level3",
+                         "+test=perspective", "+test=saturate", "+test=stalls +case=gaps +seed=1",
+                         "+test=stalls +case=mixed +seed=2", "+test=ahb", "+test=reset_core +seed=3",
+                         "+test=reset_fabric +seed=4"]},
   "spec": "doc/specification.rst",
   "model": "model/saltpan_model.c",
   "macros": ["fakeram_256x128"],
   "platform": "asap7",
-  "flow": null,
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "slice_throughput_ratio", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -170,8 +170,10 @@ A transfer ends with ERROR and has no effect when:
 - the fabric half is in reset, including the two ``hclk`` cycles after
   ``hresetn`` rises.
 
-The first five cases are decided without a crossing and take no wait
-state before the ERROR response.
+The fabric half decides the address, size, read-only and reset cases in the
+address phase, and answers them with ERROR at once, without a crossing. The
+table and COMMIT cases depend on core state, so they are decided in the core
+and answered after the crossing's wait states, like an OKAY.
 
 Register map
 ------------
