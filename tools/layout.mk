@@ -1,0 +1,86 @@
+# Layout rules
+
+FLOW_HOME ?= /opt/orfs/flow
+LAYOUT_EXE ?= /usr/local/bin/laypnr
+LAYOUT_WORK ?= $(CURDIR)/build/saltpan_vrc
+LAYOUT_NETLIST ?= $(CURDIR)/build/synth/saltpan_vrc.v
+LAYOUT_SDC ?= $(CURDIR)/constraints/func.sdc
+LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/saltpan_vrc/base
+LAYOUT_REPORTS = $(LAYOUT_WORK)/reports/asap7/saltpan_vrc/base
+
+# Run the stock flow with the project's settings and hooks
+# The netlist comes from synthesis: its copy is marked old (-o), so make does not
+# ask the flow to synthesize again.
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(LAYOUT_WORK) \
+	OPENROAD_EXE=$(LAYOUT_EXE) \
+	SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) \
+	SDC_FILE=$(LAYOUT_SDC) \
+	PNR_SEED=1 \
+	-o $(LAYOUT_RESULTS)/1_2_yosys.v \
+	-o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+.PHONY: floorplan place place-report layout-def check-floorplan layout-picture
+
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC)
+	mkdir -p $(@D)
+	cp $< $@
+
+# Drop a stage's result when one of its hooks changed, so that the flow redoes
+# that stage and those after it
+$(LAYOUT_RESULTS)/floorplan.stamp: flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl
+	mkdir -p $(@D)
+	rm -f $(LAYOUT_RESULTS)/2_1_floorplan.odb
+	touch $@
+
+$(LAYOUT_RESULTS)/pins.stamp: flow/pins.tcl
+	mkdir -p $(@D)
+	rm -f $(LAYOUT_RESULTS)/2_2_floorplan_macro.odb
+	touch $@
+
+$(LAYOUT_RESULTS)/place.stamp: flow/scan_stitch.tcl
+	mkdir -p $(@D)
+	rm -f $(LAYOUT_RESULTS)/3_1_place_gp_skip_io.odb
+	touch $@
+
+$(LAYOUT_RESULTS)/repair.stamp: flow/repair_placed.tcl
+	mkdir -p $(@D)
+	rm -f $(LAYOUT_RESULTS)/3_5_place_dp.odb
+	touch $@
+
+LAYOUT_STAMPS = $(addprefix $(LAYOUT_RESULTS)/,floorplan.stamp pins.stamp)
+
+floorplan: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc $(LAYOUT_STAMPS)
+	$(LAYOUT_FLOW) floorplan
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-def LAYOUT_STAGE=2_floorplan
+
+place: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc $(LAYOUT_STAMPS) $(LAYOUT_RESULTS)/place.stamp $(LAYOUT_RESULTS)/repair.stamp
+	$(LAYOUT_FLOW) place
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-def LAYOUT_STAGE=2_floorplan
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-def LAYOUT_STAGE=3_place
+
+# Report the placed paths by pipeline stage
+place-report:
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=3_place_stages
+
+# Write a stage's database as DEF for the open tools
+LAYOUT_STAGE ?= 3_place
+layout-def:
+	LAYOUT_ODB=$(LAYOUT_RESULTS)/$(LAYOUT_STAGE).odb LAYOUT_DEF=$(LAYOUT_RESULTS)/$(LAYOUT_STAGE).def \
+		$(LAYOUT_EXE) -exit $(CURDIR)/flow/write_def.tcl
+
+# Check the placed design against the floorplan targets
+check-floorplan:
+	FLOW_HOME=$(FLOW_HOME) CHECK_DEF=$(LAYOUT_RESULTS)/3_place.def CHECK_CONFIG=$(CURDIR)/flow/config.mk \
+		openroad -no_splash -exit $(CURDIR)/scripts/check_floorplan.tcl
+
+# Draw the placed design
+layout-picture:
+	FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_RESULTS)/3_place.def \
+		PICTURE_FILE=$(LAYOUT_WORK)/saltpan_vrc_placed.png \
+		openroad -no_splash -gui -exit $(CURDIR)/scripts/layout_picture.tcl
