@@ -22,6 +22,13 @@ module reset_sync (
   end
 
   // Bypass in test mode
-  assign rst_n_sync = test_mode ? rst_n : second_stage;
+  // The mux is built from kit cells, because synthesis otherwise folds rst_n
+  // into the released level and the raw reset then reaches the control flops.
+  clock_mux u_bypass (
+    .clock_a(second_stage),
+    .clock_b(rst_n),
+    .select(test_mode),
+    .clock_out(rst_n_sync)
+  );
 
 endmodule

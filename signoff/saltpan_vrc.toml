@@ -1,0 +1,67 @@
+# Saltpan-VRC sign-off configuration
+include = "signoff/saltpan_vrc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/saltpan_vrc.v"
+def = "build/saltpan_vrc/final.def"
+gds = "build/saltpan_vrc/final.gds"
+
+# Functional mode at 1.5 GHz with the AHB clock beside it
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+# Scan shift at 100 MHz, every flop on clk
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Slice and accumulator memories
+[[macro]]
+name = "fakeram_256x128"
+
+# Core reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous pin, asserted at once and released through the core reset synchronizer"
+
+# Fabric reset
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+modes = ["func"]
+reason = "asynchronous pin, asserted at once and released through the fabric reset synchronizer"
+
+# AHB request into the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.u_fabric.request"]
+reason = "four-phase request level through a two-flop synchronizer"
+
+# AHB acknowledge and core ready into the fabric
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.u_core.acknowledge", "u_ahb_regs.u_core.core_ready"]
+reason = "acknowledge and ready levels through two-flop synchronizers"
+
+# AHB request words
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_fabric.request_address", "u_ahb_regs.u_fabric.request_write", "u_ahb_regs.u_fabric.request_data"]
+reason = "held while the request is high and read only after the synchronized request"
+
+# AHB response words
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_core.response_data", "u_ahb_regs.u_core.response_error"]
+reason = "held until the request falls and taken only after the synchronized acknowledge"
+
+# Scan chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched by placement after the floorplan"
