@@ -21,34 +21,42 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(LAYOUT_RESULTS)/1_2_yosys.v \
 	-o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place place-report layout-def check-floorplan layout-picture
+.PHONY: floorplan place place-report layout-def layout-netlist check-floorplan layout-picture
 
-$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
-	mkdir -p $(@D)
-	cp $< $@
+# Start again from the netlist when its content changes
+$(eval $(call content_stamp,layout_netlist,$(LAYOUT_NETLIST) $(LAYOUT_SDC)))
 
-$(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC)
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(STAMP_DIR)/layout_netlist.sha
 	mkdir -p $(@D)
-	cp $< $@
+	rm -f $(LAYOUT_RESULTS)/1_synth.odb
+	cp $(LAYOUT_NETLIST) $@
+	cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+$(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_RESULTS)/1_2_yosys.v
 
 # Drop a stage's result when one of its hooks changed, so that the flow redoes
 # that stage and those after it
-$(LAYOUT_RESULTS)/floorplan.stamp: flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl
+$(eval $(call content_stamp,floorplan,flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl))
+$(eval $(call content_stamp,pins,flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl))
+$(eval $(call content_stamp,place,flow/scan_stitch.tcl))
+$(eval $(call content_stamp,repair,flow/repair_placed.tcl))
+
+$(LAYOUT_RESULTS)/floorplan.stamp: $(STAMP_DIR)/floorplan.sha
 	mkdir -p $(@D)
 	rm -f $(LAYOUT_RESULTS)/2_1_floorplan.odb
 	touch $@
 
-$(LAYOUT_RESULTS)/pins.stamp: flow/pins.tcl
+$(LAYOUT_RESULTS)/pins.stamp: $(STAMP_DIR)/pins.sha
 	mkdir -p $(@D)
 	rm -f $(LAYOUT_RESULTS)/2_2_floorplan_macro.odb
 	touch $@
 
-$(LAYOUT_RESULTS)/place.stamp: flow/scan_stitch.tcl
+$(LAYOUT_RESULTS)/place.stamp: $(STAMP_DIR)/place.sha
 	mkdir -p $(@D)
 	rm -f $(LAYOUT_RESULTS)/3_1_place_gp_skip_io.odb
 	touch $@
 
-$(LAYOUT_RESULTS)/repair.stamp: flow/repair_placed.tcl
+$(LAYOUT_RESULTS)/repair.stamp: $(STAMP_DIR)/repair.sha
 	mkdir -p $(@D)
 	rm -f $(LAYOUT_RESULTS)/3_5_place_dp.odb
 	touch $@
@@ -73,6 +81,11 @@ LAYOUT_STAGE ?= 3_place
 layout-def:
 	LAYOUT_ODB=$(LAYOUT_RESULTS)/$(LAYOUT_STAGE).odb LAYOUT_DEF=$(LAYOUT_RESULTS)/$(LAYOUT_STAGE).def \
 		$(LAYOUT_EXE) -exit $(CURDIR)/flow/write_def.tcl
+
+# Write a stage's netlist for the equivalence check
+layout-netlist:
+	LAYOUT_ODB=$(LAYOUT_RESULTS)/$(LAYOUT_STAGE).odb LAYOUT_VERILOG=$(LAYOUT_RESULTS)/$(LAYOUT_STAGE).v \
+		$(LAYOUT_EXE) -exit $(CURDIR)/flow/write_netlist.tcl
 
 # Check the placed design against the floorplan targets
 check-floorplan:

@@ -13,7 +13,9 @@ EARLY_DIR ?= build/signoff-early-$(basename $(notdir $(EARLY_DESIGN)))
 # Synthesis with gatesyn
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) tools/synth.tcl constraints/func.sdc
+$(eval $(call content_stamp,synth,$(RTL_FILES) tools/synth.tcl constraints/func.sdc))
+
+$(NETLIST): $(STAMP_DIR)/synth.sha
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
 	gatesyn tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
