@@ -1,0 +1,1549 @@
+// Saltpan-VRC testbench
+
+module saltpan_vrc_tb;
+
+  parameter int LANES = 4;
+
+  localparam int VOXEL_BITS = 16 * LANES;
+  localparam int PIXEL_BITS = 24 * LANES;
+  localparam int PROGRAM_WORDS = 256;
+  localparam int TABLE_WORDS = 1024;
+  localparam int VOXEL_WORDS = 65536;
+  localparam int PIXEL_WORDS = 16384;
+  localparam int MAX_SECTIONS = 16;
+  localparam int SEQUENCE_SLOTS = 128;
+  localparam int READOUT_SLACK = 64;
+  localparam logic [31:0] SENTINEL = 32'hDEAD_BEEF;
+
+  // Register map
+  localparam logic [11:0] ADDRESS_ID = 12'h000;
+  localparam logic [11:0] ADDRESS_CONTROL = 12'h004;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h008;
+  localparam logic [11:0] ADDRESS_LEVEL = 12'h010;
+  localparam logic [11:0] ADDRESS_DEPTH = 12'h014;
+  localparam logic [11:0] ADDRESS_X_OFFSET = 12'h020;
+  localparam logic [11:0] ADDRESS_X_DRIFT = 12'h024;
+  localparam logic [11:0] ADDRESS_X_SLOPE = 12'h028;
+  localparam logic [11:0] ADDRESS_Y_OFFSET = 12'h030;
+  localparam logic [11:0] ADDRESS_Y_DRIFT = 12'h034;
+  localparam logic [11:0] ADDRESS_Y_SLOPE = 12'h038;
+  localparam logic [11:0] ADDRESS_Z_OFFSET = 12'h040;
+  localparam logic [11:0] ADDRESS_Z_DRIFT = 12'h044;
+  localparam logic [11:0] ADDRESS_X_TABLE = 12'h400;
+  localparam logic [11:0] ADDRESS_Y_TABLE = 12'h480;
+  localparam logic [11:0] ADDRESS_Z_TABLE = 12'h500;
+  localparam logic [31:0] IDENTITY = 32'h5356_0100 + LANES;
+  localparam logic [31:0] STATUS_PENDING = 32'h1;
+  localparam logic [31:0] STATUS_ACTIVE = 32'h2;
+  localparam logic [31:0] STATUS_READOUT = 32'h4;
+
+  localparam logic [1:0] TRANS_IDLE = 2'd0;
+  localparam logic [1:0] TRANS_BUSY = 2'd1;
+  localparam logic [1:0] TRANS_NONSEQ = 2'd2;
+
+  // Clocks and resets
+  real    period_ns = 0.667;
+  real    core_high_ns = 0.334;
+  real    core_low_ns = 0.333;
+  logic   clk = 1'b0;
+  logic   hclk = 1'b0;
+  logic   rst_n = 1'b1;
+  logic   hresetn = 1'b1;
+  longint clk_cycle = 0;
+  longint hclk_cycle = 0;
+
+  initial begin : core_clock
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.667;
+    end
+    core_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    core_low_ns = period_ns - core_high_ns;
+    #0.25;
+    forever begin
+      clk = 1'b1;
+      #(core_high_ns);
+      clk = 1'b0;
+      #(core_low_ns);
+    end
+  end
+
+  // Start the fabric clock at an odd phase to the core clock
+  realtime hclk_edge_time = -1.0;
+
+  initial begin : fabric_clock
+    #0.917;
+    forever begin
+      hclk_edge_time = $realtime;
+      hclk = 1'b1;
+      #1.25;
+      hclk = 1'b0;
+      #1.25;
+    end
+  end
+
+  always @(posedge clk) begin
+    clk_cycle <= clk_cycle + 1;
+  end
+
+  always @(posedge hclk) begin
+    hclk_cycle <= hclk_cycle + 1;
+  end
+
+  // Ports
+  logic                  vox_valid = 1'b0;
+  logic [VOXEL_BITS-1:0] vox_data = '0;
+  wire                   vox_ready;
+  wire                   pix_valid;
+  logic                  pix_ready = 1'b0;
+  wire                   pix_last;
+  wire [PIXEL_BITS-1:0]  pix_data;
+  logic                  ahb_hsel = 1'b0;
+  logic [11:0]           ahb_haddr = '0;
+  logic [1:0]            ahb_htrans = TRANS_IDLE;
+  logic                  ahb_hwrite = 1'b0;
+  logic [2:0]            ahb_hsize = 3'd2;
+  logic [31:0]           ahb_hwdata = '0;
+  wire                   ahb_hready;
+  wire                   ahb_hreadyout;
+  wire [31:0]            ahb_hrdata;
+  wire                   ahb_hresp;
+  logic                  test_mode = 1'b0;
+  logic                  scan_en = 1'b0;
+  logic [15:0]           scan_in = '0;
+  wire [15:0]            scan_out;
+
+  // Return the only slave's ready to it
+  assign ahb_hready = ahb_hreadyout;
+
+  saltpan_vrc dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .vox_valid     (vox_valid),
+    .vox_ready     (vox_ready),
+    .vox_data      (vox_data),
+    .pix_valid     (pix_valid),
+    .pix_ready     (pix_ready),
+    .pix_last      (pix_last),
+    .pix_data      (pix_data),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Protocol checkers
+  int ahb_violations;
+  int stream_violations;
+
+  saltpan_ahb_checker ahb_checker (
+    .hclk       (hclk),
+    .hresetn    (hresetn),
+    .hsel       (ahb_hsel),
+    .htrans     (ahb_htrans),
+    .hready     (ahb_hready),
+    .hreadyout  (ahb_hreadyout),
+    .hresp      (ahb_hresp),
+    .violations (ahb_violations)
+  );
+
+  saltpan_stream_checker #(
+    .VOXEL_BITS (VOXEL_BITS),
+    .PIXEL_BITS (PIXEL_BITS)
+  ) stream_checker (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .vox_valid  (vox_valid),
+    .vox_ready  (vox_ready),
+    .vox_data   (vox_data),
+    .pix_valid  (pix_valid),
+    .pix_ready  (pix_ready),
+    .pix_last   (pix_last),
+    .pix_data   (pix_data),
+    .violations (stream_violations)
+  );
+
+  // Verdict
+  string test_name = "";
+  string case_name = "";
+  int    seed = 1;
+  int    failures = 0;
+  int    checks = 0;
+
+  function automatic void fail(input string message);
+    failures++;
+    $error("%s: %s", test_name, message);
+  endfunction
+
+  function automatic void check(input bit condition, input string message);
+    checks++;
+    if (!condition) begin
+      fail(message);
+    end
+  endfunction
+
+  function automatic void note(input string message);
+    $display("[%0.3f ns] %s: %s", $realtime, test_name, message);
+  endfunction
+
+  function automatic logic [31:0] xorshift(input logic [31:0] value);
+    logic [31:0] result;
+    result = value;
+    result = result ^ (result << 13);
+    result = result ^ (result >> 17);
+    result = result ^ (result << 5);
+    return result;
+  endfunction
+
+  // Case data
+  logic [31:0] program_memory [PROGRAM_WORDS];
+  logic [31:0] table_memory [TABLE_WORDS];
+  logic [31:0] voxel_memory [VOXEL_WORDS];
+  logic [31:0] pixel_memory [PIXEL_WORDS];
+  int          section_count = 0;
+  int          table_set_count = 0;
+  int          section_level [MAX_SECTIONS];
+  int          section_depth [MAX_SECTIONS];
+  int          section_table_set [MAX_SECTIONS];
+  int          section_line_beats [MAX_SECTIONS];
+  int          section_slice_beats [MAX_SECTIONS];
+  int          section_beats [MAX_SECTIONS];
+  int          section_first_beat [MAX_SECTIONS + 1];
+  int          section_first_pixel_beat [MAX_SECTIONS + 1];
+
+  function automatic logic [11:0] geometry_address(input int index);
+    case (index)
+      0: return ADDRESS_LEVEL;
+      1: return ADDRESS_DEPTH;
+      2: return ADDRESS_X_OFFSET;
+      3: return ADDRESS_X_DRIFT;
+      4: return ADDRESS_X_SLOPE;
+      5: return ADDRESS_Y_OFFSET;
+      6: return ADDRESS_Y_DRIFT;
+      7: return ADDRESS_Y_SLOPE;
+      8: return ADDRESS_Z_OFFSET;
+      default: return ADDRESS_Z_DRIFT;
+    endcase
+  endfunction
+
+  function automatic logic [11:0] table_address(input int entry);
+    if (entry < 32) begin
+      return ADDRESS_X_TABLE + 12'(4 * entry);
+    end else if (entry < 64) begin
+      return ADDRESS_Y_TABLE + 12'(4 * (entry - 32));
+    end
+    return ADDRESS_Z_TABLE + 12'(4 * (entry - 64));
+  endfunction
+
+  // Return what a register reads after a write of data
+  function automatic logic [31:0] readback_value(input logic [11:0] address, input logic [31:0] data);
+    if (address >= ADDRESS_X_TABLE) begin
+      return {5'd0, data[26:0]};
+    end
+    case (address)
+      ADDRESS_LEVEL: return {30'd0, data[1:0]};
+      ADDRESS_DEPTH: return {23'd0, data[8:0]};
+      ADDRESS_X_DRIFT, ADDRESS_Y_DRIFT, ADDRESS_Z_DRIFT: return {{12{data[19]}}, data[19:0]};
+      default: return {{16{data[15]}}, data[15:0]};
+    endcase
+  endfunction
+
+  task automatic load_case(input string name);
+    string folder;
+    int    word;
+    int    data_total;
+    int    pixel_total;
+    int    data_per_line;
+
+    folder = {"tests/cases/", name, "/"};
+    for (int i = 0; i < PROGRAM_WORDS; i++) program_memory[i] = SENTINEL;
+    for (int i = 0; i < TABLE_WORDS; i++) table_memory[i] = SENTINEL;
+    for (int i = 0; i < VOXEL_WORDS; i++) voxel_memory[i] = SENTINEL;
+    for (int i = 0; i < PIXEL_WORDS; i++) pixel_memory[i] = SENTINEL;
+    for (int i = 0; i < VOXEL_WORDS; i++) beat_edge[i] = -1;
+    for (int i = 0; i < PIXEL_WORDS; i++) pixel_edge[i] = 64'h7FFF_FFFF_FFFF_FFFF;
+    for (int i = 0; i < MAX_SECTIONS; i++) begin
+      section_first_edge[i] = 0;
+      section_last_edge[i] = 0;
+    end
+    $readmemh({folder, "program.hex"}, program_memory);
+    $readmemh({folder, "tables.hex"}, table_memory);
+    $readmemh({folder, "voxels.hex"}, voxel_memory);
+    $readmemh({folder, "pixels.hex"}, pixel_memory);
+
+    // Count table sets
+    table_set_count = 0;
+    while (96 * (table_set_count + 1) <= TABLE_WORDS && table_memory[96 * table_set_count + 95] !== SENTINEL) begin
+      table_set_count++;
+    end
+    check(table_set_count > 0, $sformatf("case %s has no table set", name));
+
+    // Read the section list
+    section_count = 0;
+    section_first_beat[0] = 0;
+    section_first_pixel_beat[0] = 0;
+    data_total = 0;
+    pixel_total = 0;
+    word = 0;
+    while (program_memory[word] !== 32'hFFFF_FFFF) begin
+      if (program_memory[word] === SENTINEL || section_count == MAX_SECTIONS) begin
+        fail($sformatf("case %s program has no end word", name));
+        break;
+      end
+      section_level[section_count] = int'(program_memory[word]);
+      section_depth[section_count] = int'(program_memory[word + 1]);
+      section_table_set[section_count] = int'(program_memory[word + 10]);
+      check(section_level[section_count] >= 0 && section_level[section_count] <= 3, "case level out of range");
+      check(section_depth[section_count] >= 3 && section_depth[section_count] <= 256, "case depth out of range");
+      check(section_table_set[section_count] < table_set_count, "case names a missing table set");
+      data_per_line = 64 >> section_level[section_count];
+      section_line_beats[section_count] = data_per_line / LANES;
+      section_slice_beats[section_count] = data_per_line * data_per_line / LANES;
+      section_beats[section_count] = section_depth[section_count] * section_slice_beats[section_count];
+      section_first_beat[section_count + 1] = section_first_beat[section_count] + section_beats[section_count];
+      section_first_pixel_beat[section_count + 1] = section_first_pixel_beat[section_count] + section_slice_beats[section_count];
+      data_total += section_beats[section_count] * LANES;
+      pixel_total += section_slice_beats[section_count] * LANES;
+      section_count++;
+      word += 12;
+    end
+    check(section_count > 0, $sformatf("case %s has no section", name));
+
+    // Check that the vectors match the sections exactly
+    check(data_total < VOXEL_WORDS && pixel_total < PIXEL_WORDS, "case exceeds the bench's memories");
+    check(data_total > 0 && voxel_memory[data_total - 1] <= 32'hFFFF && voxel_memory[data_total] === SENTINEL,
+          $sformatf("case %s voxels.hex does not hold %0d data", name, data_total));
+    check(pixel_total > 0 && pixel_memory[pixel_total - 1] <= 32'hFF_FFFF && pixel_memory[pixel_total] === SENTINEL,
+          $sformatf("case %s pixels.hex does not hold %0d rays", name, pixel_total));
+    note($sformatf("case %s: %0d sections, %0d table sets, %0d voxel beats, %0d pixel beats",
+                   name, section_count, table_set_count, section_first_beat[section_count],
+                   section_first_pixel_beat[section_count]));
+  endtask
+
+  function automatic logic [VOXEL_BITS-1:0] voxel_beat(input int beat);
+    logic [VOXEL_BITS-1:0] value;
+    for (int j = 0; j < LANES; j++) begin
+      value[16*j +: 16] = voxel_memory[beat * LANES + j][15:0];
+    end
+    return value;
+  endfunction
+
+  function automatic logic [PIXEL_BITS-1:0] pixel_beat(input int beat);
+    logic [PIXEL_BITS-1:0] value;
+    for (int j = 0; j < LANES; j++) begin
+      value[24*j +: 24] = pixel_memory[beat * LANES + j][23:0];
+    end
+    return value;
+  endfunction
+
+  // Voxel source
+  bit          source_enable = 1'b0;
+  bit          source_abort = 1'b0;
+  int          source_index = 0;
+  int          source_stop = 0;
+  int          gap_percent = 0;
+  int          long_gap_permille = 0;
+  int          gap_remaining = 0;
+  logic [31:0] source_random = 32'h2545_F491;
+  int          account_section = 0;
+  int          beats_taken = 0;
+  longint      beat_edge [VOXEL_WORDS];
+  longint      section_first_edge [MAX_SECTIONS];
+  longint      section_last_edge [MAX_SECTIONS];
+  longint      slice_edge = 0;
+  longint      slice_cycles_max = 0;
+  int          slice_intervals = 0;
+
+  function automatic void voxel_taken();
+    int beat;
+    int k;
+    int local_beat;
+
+    beat = source_index;
+    while (account_section + 1 < section_count && beat >= section_first_beat[account_section + 1]) begin
+      account_section++;
+    end
+    k = account_section;
+    local_beat = beat - section_first_beat[k];
+    beat_edge[beat] = clk_cycle;
+    if (local_beat == 0) begin
+      section_first_edge[k] = clk_cycle;
+    end
+    if (local_beat == section_beats[k] - 1) begin
+      section_last_edge[k] = clk_cycle;
+    end
+
+    // Measure level-0 slices from first beat to first beat
+    if (local_beat % section_slice_beats[k] == 0) begin
+      if (local_beat > 0 && section_level[k] == 0) begin
+        slice_intervals++;
+        if (clk_cycle - slice_edge > slice_cycles_max) begin
+          slice_cycles_max = clk_cycle - slice_edge;
+        end
+      end
+      slice_edge = clk_cycle;
+    end
+    source_index++;
+    beats_taken++;
+  endfunction
+
+  always @(posedge clk) begin : voxel_source
+    bit present;
+
+    if (vox_valid && vox_ready) begin
+      voxel_taken();
+    end
+
+    // Hold a beat until it is taken, and drop it while the core is in reset
+    if (!rst_n) begin
+      present = 1'b0;
+    end else if (vox_valid && !vox_ready) begin
+      present = 1'b1;
+    end else begin
+      present = source_enable && !source_abort && source_index < source_stop;
+      if (gap_remaining > 0) begin
+        gap_remaining--;
+        present = 1'b0;
+      end else if (present && gap_percent > 0) begin
+        source_random = xorshift(source_random);
+        if (source_random % 1000 < long_gap_permille) begin
+          gap_remaining = 4 + int'((source_random >> 10) % 40);
+          present = 1'b0;
+        end else if ((source_random >> 16) % 100 < gap_percent) begin
+          present = 1'b0;
+        end
+      end
+      if (present) begin
+        vox_data <= voxel_beat(source_index);
+      end else begin
+        source_random = xorshift(source_random);
+        vox_data <= {LANES{source_random[15:0]}};
+      end
+    end
+    vox_valid <= present;
+  end
+
+  // Pixel sink
+  bit          sink_hold = 1'b0;
+  int          stall_percent = 0;
+  int          long_stall_permille = 0;
+  int          stall_remaining = 0;
+  logic [31:0] sink_random = 32'h9E37_79B9;
+  int          sink_section = 0;
+  int          sink_beat = 0;
+  int          sink_stop_section = 0;
+  int          pixel_beats_taken = 0;
+  int          sections_read = 0;
+  int          mismatches = 0;
+  longint      pixel_edge [PIXEL_WORDS];
+
+  function automatic void pixel_taken();
+    int                    k;
+    int                    beat;
+    bit                    last;
+    logic [PIXEL_BITS-1:0] expected;
+
+    checks++;
+    if (sink_section >= sink_stop_section) begin
+      fail($sformatf("pixel beat %h taken while no readout is expected", pix_data));
+      return;
+    end
+    k = sink_section;
+    beat = section_first_pixel_beat[k] + sink_beat;
+    expected = pixel_beat(beat);
+    last = sink_beat == section_slice_beats[k] - 1;
+    if (pix_data !== expected || pix_last !== last) begin
+      mismatches++;
+      if (mismatches <= 8) begin
+        fail($sformatf("section %0d pixel beat %0d: pix_data %h pix_last %b, expected %h %b",
+                       k, sink_beat, pix_data, pix_last, expected, last));
+      end else begin
+        failures++;
+      end
+    end
+    pixel_edge[beat] = clk_cycle;
+    pixel_beats_taken++;
+    sink_beat++;
+    if (last) begin
+      sink_section++;
+      sink_beat = 0;
+      sections_read++;
+    end
+  endfunction
+
+  always @(posedge clk) begin : pixel_sink
+    if (pix_valid && pix_ready) begin
+      pixel_taken();
+    end
+
+    if (sink_hold) begin
+      pix_ready <= 1'b0;
+    end else if (stall_remaining > 0) begin
+      stall_remaining--;
+      pix_ready <= 1'b0;
+    end else if (stall_percent > 0) begin
+      sink_random = xorshift(sink_random);
+      if (sink_random % 1000 < long_stall_permille) begin
+        stall_remaining = 8 + int'((sink_random >> 10) % 200);
+        pix_ready <= 1'b0;
+      end else begin
+        pix_ready <= (sink_random >> 16) % 100 >= stall_percent;
+      end
+    end else begin
+      pix_ready <= 1'b1;
+    end
+  end
+
+  // AHB-Lite master
+  logic        sequence_select [SEQUENCE_SLOTS];
+  logic [1:0]  sequence_trans [SEQUENCE_SLOTS];
+  logic [11:0] sequence_address [SEQUENCE_SLOTS];
+  logic        sequence_write [SEQUENCE_SLOTS];
+  logic [2:0]  sequence_size [SEQUENCE_SLOTS];
+  logic [31:0] sequence_wdata [SEQUENCE_SLOTS];
+  logic        sequence_error [SEQUENCE_SLOTS];
+  logic [31:0] sequence_rdata [SEQUENCE_SLOTS];
+  int          sequence_waits [SEQUENCE_SLOTS];
+  longint      sequence_start [SEQUENCE_SLOTS];
+  longint      sequence_end [SEQUENCE_SLOTS];
+  int          sequence_length = 0;
+
+  function automatic void sequence_clear();
+    sequence_length = 0;
+  endfunction
+
+  function automatic void sequence_add(input logic select, input logic [1:0] trans, input logic [11:0] address,
+                                       input logic write, input logic [2:0] size, input logic [31:0] wdata);
+    sequence_select[sequence_length] = select;
+    sequence_trans[sequence_length] = trans;
+    sequence_address[sequence_length] = address;
+    sequence_write[sequence_length] = write;
+    sequence_size[sequence_length] = size;
+    sequence_wdata[sequence_length] = wdata;
+    sequence_error[sequence_length] = 1'b0;
+    sequence_rdata[sequence_length] = '0;
+    sequence_waits[sequence_length] = 0;
+    sequence_length++;
+  endfunction
+
+  function automatic void sequence_write_word(input logic [11:0] address, input logic [31:0] data);
+    sequence_add(1'b1, TRANS_NONSEQ, address, 1'b1, 3'd2, data);
+  endfunction
+
+  function automatic void sequence_read_word(input logic [11:0] address);
+    sequence_add(1'b1, TRANS_NONSEQ, address, 1'b0, 3'd2, 32'd0);
+  endfunction
+
+  function automatic void drive_address(input int slot);
+    if (slot < sequence_length) begin
+      ahb_hsel = sequence_select[slot];
+      ahb_htrans = sequence_trans[slot];
+      ahb_haddr = sequence_address[slot];
+      ahb_hwrite = sequence_write[slot];
+      ahb_hsize = sequence_size[slot];
+    end else begin
+      ahb_hsel = 1'b0;
+      ahb_htrans = TRANS_IDLE;
+      ahb_hwrite = 1'b0;
+    end
+  endfunction
+
+  // Run the sequence with pipelined address and data phases
+  // Inputs change 100 ps after an hclk edge, because a simulator may let a process resumed at an edge
+  // write before the design samples that edge.
+  task automatic sequence_run();
+    int  issue;
+    int  data_slot;
+    int  waits;
+    int  stuck;
+    bit  accepted;
+
+    issue = 0;
+    data_slot = -1;
+    waits = 0;
+    stuck = 0;
+    if ($realtime == hclk_edge_time) begin
+      #0.1;
+    end
+    drive_address(0);
+    while (issue < sequence_length || data_slot >= 0) begin
+      @(posedge hclk);
+      accepted = 1'b0;
+      if (data_slot >= 0) begin
+        if (ahb_hreadyout === 1'b1) begin
+          sequence_error[data_slot] = ahb_hresp;
+          sequence_rdata[data_slot] = ahb_hrdata;
+          sequence_waits[data_slot] = waits;
+          sequence_end[data_slot] = hclk_cycle;
+          data_slot = -1;
+        end else begin
+          if (ahb_hresp !== 1'b1) begin
+            waits++;
+          end
+          stuck++;
+          if (stuck > 400) begin
+            fail($sformatf("AHB transfer to %h never ends", sequence_address[data_slot]));
+            sequence_error[data_slot] = 1'bx;
+            data_slot = -1;
+            issue = sequence_length;
+            accepted = 1'b1;
+          end
+        end
+      end
+      if (ahb_hreadyout === 1'b1) begin
+        accepted = 1'b1;
+        if (issue < sequence_length) begin
+          data_slot = issue;
+          sequence_start[issue] = hclk_cycle;
+          issue++;
+          waits = 0;
+          stuck = 0;
+        end
+      end
+      #0.1;
+      if (accepted) begin
+        if (data_slot >= 0) begin
+          ahb_hwdata = sequence_wdata[data_slot];
+        end
+        drive_address(issue);
+      end
+    end
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error);
+    sequence_clear();
+    sequence_write_word(address, data);
+    sequence_run();
+    check(sequence_error[0] === expect_error,
+          $sformatf("write %h to %h ends with hresp %b, expected %b", data, address, sequence_error[0], expect_error));
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data, output logic error);
+    sequence_clear();
+    sequence_read_word(address);
+    sequence_run();
+    data = sequence_rdata[0];
+    error = sequence_error[0];
+  endtask
+
+  task automatic ahb_read_expect(input logic [11:0] address, input logic [31:0] expected);
+    logic [31:0] data;
+    logic        error;
+    ahb_read(address, data, error);
+    check(error === 1'b0 && data === expected,
+          $sformatf("read %h gives %h hresp %b, expected %h OKAY", address, data, error, expected));
+  endtask
+
+  // Check a single refused transfer
+  // Address, size, read-only and reset cases end at once, while table and COMMIT cases wait for the crossing.
+  task automatic ahb_expect_refusal(input logic [11:0] address, input logic write, input logic [2:0] size,
+                                    input logic [31:0] data, input bit crossing, input string what);
+    sequence_clear();
+    sequence_add(1'b1, TRANS_NONSEQ, address, write, size, data);
+    sequence_run();
+    if (crossing) begin
+      check(sequence_error[0] === 1'b1 && sequence_waits[0] > 0,
+            $sformatf("%s: %s %h ends with hresp %b after %0d wait states, expected ERROR after the crossing",
+                      what, write ? "write" : "read", address, sequence_error[0], sequence_waits[0]));
+    end else begin
+      check(sequence_error[0] === 1'b1 && sequence_waits[0] == 0,
+            $sformatf("%s: %s %h size %0d ends with hresp %b after %0d wait states, expected ERROR at once",
+                      what, write ? "write" : "read", address, size, sequence_error[0], sequence_waits[0]));
+    end
+  endtask
+
+  // Host
+  int loaded_table_set = -1;
+
+  task automatic wait_status_clear(input logic [31:0] mask);
+    logic [31:0] status;
+    logic        error;
+    for (int tries = 0; tries < 20000; tries++) begin
+      ahb_read(ADDRESS_STATUS, status, error);
+      if (error === 1'b0 && (status & mask) == 0) begin
+        return;
+      end
+    end
+    fail($sformatf("STATUS bits %h never clear", mask));
+  endtask
+
+  task automatic write_table_set(input int set);
+    sequence_clear();
+    for (int e = 0; e < 96; e++) begin
+      sequence_write_word(table_address(e), table_memory[96 * set + e]);
+    end
+    sequence_run();
+    for (int e = 0; e < 96; e++) begin
+      check(sequence_error[e] === 1'b0, $sformatf("table write %h refused", table_address(e)));
+    end
+    loaded_table_set = set;
+    note($sformatf("table set %0d written", set));
+  endtask
+
+  task automatic check_table_set(input int set);
+    sequence_clear();
+    for (int e = 0; e < 96; e++) begin
+      sequence_read_word(table_address(e));
+    end
+    sequence_run();
+    for (int e = 0; e < 96; e++) begin
+      check(sequence_error[e] === 1'b0 && sequence_rdata[e] === readback_value(table_address(e), table_memory[96 * set + e]),
+            $sformatf("table read %h gives %h hresp %b", table_address(e), sequence_rdata[e], sequence_error[e]));
+    end
+  endtask
+
+  task automatic write_geometry(input int k);
+    sequence_clear();
+    for (int i = 0; i < 10; i++) begin
+      sequence_write_word(geometry_address(i), program_memory[12 * k + i]);
+    end
+    for (int i = 0; i < 10; i++) begin
+      sequence_read_word(geometry_address(i));
+    end
+    sequence_run();
+    for (int i = 0; i < 10; i++) begin
+      check(sequence_error[i] === 1'b0, $sformatf("geometry write %h refused", geometry_address(i)));
+      check(sequence_error[10 + i] === 1'b0 &&
+            sequence_rdata[10 + i] === readback_value(geometry_address(i), program_memory[12 * k + i]),
+            $sformatf("geometry %h reads %h hresp %b after writing %h", geometry_address(i), sequence_rdata[10 + i],
+                      sequence_error[10 + i], program_memory[12 * k + i]));
+    end
+  endtask
+
+  task automatic commit_set();
+    ahb_write(ADDRESS_CONTROL, 32'h1, 1'b0);
+  endtask
+
+  // Load tables between sections, write the shadow set, and commit once the last set is taken
+  task automatic program_section(input int k);
+    if (loaded_table_set != section_table_set[k]) begin
+      wait_status_clear(STATUS_PENDING | STATUS_ACTIVE);
+      write_table_set(section_table_set[k]);
+    end
+    write_geometry(k);
+    wait_status_clear(STATUS_PENDING);
+    commit_set();
+    note($sformatf("section %0d committed (level %0d, depth %0d)", k, section_level[k], section_depth[k]));
+  endtask
+
+  // Point source and sink at a range of sections
+  task automatic prepare_stream(input int first, input int last);
+    source_abort = 1'b1;
+    @(posedge clk);
+    @(posedge clk);
+    source_index = section_first_beat[first];
+    source_stop = section_first_beat[last + 1];
+    account_section = first;
+    beats_taken = 0;
+    sink_section = first;
+    sink_beat = 0;
+    sink_stop_section = last + 1;
+    source_abort = 1'b0;
+  endtask
+
+  task automatic wait_readouts(input int stop_section, input longint limit);
+    longint start;
+    start = clk_cycle;
+    while (sink_section < stop_section) begin
+      @(posedge clk);
+      if (clk_cycle - start > limit) begin
+        fail($sformatf("readouts stop at section %0d beat %0d, voxel beat %0d of %0d taken",
+                       sink_section, sink_beat, source_index, source_stop));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_beats(input int count, input longint limit);
+    longint start;
+    start = clk_cycle;
+    while (beats_taken < count) begin
+      @(posedge clk);
+      if (clk_cycle - start > limit) begin
+        fail($sformatf("voxel stream stops after %0d of %0d beats", beats_taken, count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_clk(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_hclk(input int count);
+    repeat (count) @(posedge hclk);
+  endtask
+
+  // Check the block idle with every readout counted
+  task automatic check_idle(input int sections_since_reset);
+    wait_clk(64);
+    check(pix_valid === 1'b0, "pix_valid high after the last readout");
+    check(source_index == source_stop, $sformatf("voxel stream stops at beat %0d of %0d", source_index, source_stop));
+    ahb_read_expect(ADDRESS_STATUS, {16'(sections_since_reset), 16'd0});
+  endtask
+
+  // Check that a composited beat of each section waits for the readout before it
+  task automatic check_readout_waits(input int first, input int last);
+    int     beat;
+    int     unread;
+    longint composite_edge;
+    for (int k = first; k < last; k++) begin
+      beat = section_first_beat[k + 1] + 2 * section_slice_beats[k + 1] + section_line_beats[k + 1] + 1;
+      composite_edge = beat_edge[beat];
+      unread = 0;
+      for (int p = section_first_pixel_beat[k]; p < section_first_pixel_beat[k + 1]; p++) begin
+        if (pixel_edge[p] >= composite_edge) begin
+          unread++;
+        end
+      end
+      check(unread <= READOUT_SLACK,
+            $sformatf("section %0d composites while %0d beats of the readout before it are unread", k + 1, unread));
+    end
+  endtask
+
+  // Check beats taken on consecutive edges
+  task automatic check_consecutive(input int first_beat, input int count, input string what);
+    int breaks;
+    breaks = 0;
+    for (int i = 1; i < count; i++) begin
+      if (beat_edge[first_beat + i] != beat_edge[first_beat + i - 1] + 1) begin
+        if (breaks == 0) begin
+          note($sformatf("%s: beat %0d follows %0d cycles after the one before", what, i,
+                         beat_edge[first_beat + i] - beat_edge[first_beat + i - 1]));
+        end
+        breaks++;
+      end
+    end
+    check(breaks == 0, $sformatf("%s: vox_ready dropped %0d times", what, breaks));
+  endtask
+
+  // Reset
+  // Assert both resets by an edge, so that asynchronous resets act before the first clock edge
+  task automatic reset_both();
+    #0.05;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    wait_clk(12);
+    #0.211;
+    hresetn = 1'b1;
+    wait_clk(5);
+    #0.127;
+    rst_n = 1'b1;
+    wait_hclk(10);
+  endtask
+
+  // Runs
+  task automatic run_sections(input int first, input int last);
+    prepare_stream(first, last);
+    source_enable = 1'b1;
+    for (int k = first; k <= last; k++) begin
+      program_section(k);
+    end
+    wait_readouts(last + 1, 400000);
+  endtask
+
+  task automatic test_plain();
+    run_sections(0, section_count - 1);
+    check_idle(section_count);
+    check_readout_waits(0, section_count - 1);
+  endtask
+
+  task automatic test_workload();
+    int gap;
+    run_sections(0, section_count - 1);
+    check_idle(section_count);
+    for (int k = 0; k < section_count; k++) begin
+      check(section_level[k] == 0, "workload section is not at level 0");
+      check_consecutive(section_first_beat[k], section_beats[k], $sformatf("section %0d", k));
+      if (k > 0) begin
+        gap = int'(section_first_edge[k] - section_last_edge[k - 1]) - 1;
+        note($sformatf("sections %0d and %0d: %0d cycles without a voxel beat", k - 1, k, gap));
+        if (section_table_set[k] == section_table_set[k - 1]) begin
+          check(gap == section_line_beats[k - 1] + 1,
+                $sformatf("gap of %0d cycles between sections, expected the %0d flush cycles", gap,
+                          section_line_beats[k - 1] + 1));
+        end
+      end
+    end
+    check(slice_intervals > 0, "no level-0 slice measured");
+    note($sformatf("%0d level-0 slices measured", slice_intervals));
+    $display("FIGURE slice_cycles %0d", slice_cycles_max);
+    $display("FIGURE lanes %0d", LANES);
+  endtask
+
+  task automatic test_stalls();
+    int held;
+    int flowing;
+    int composite_beat;
+
+    // Find a level-0 section with a section behind it
+    held = -1;
+    for (int k = 0; k + 1 < section_count; k++) begin
+      if (held < 0 && section_level[k] == 0) begin
+        held = k;
+      end
+    end
+
+    gap_percent = 25;
+    long_gap_permille = 8;
+    stall_percent = 30;
+    long_stall_permille = 4;
+    prepare_stream(0, section_count - 1);
+    source_enable = 1'b1;
+
+    if (held >= 0) begin
+      // Hold the level-0 readout and stream the next section without gaps
+      note($sformatf("pixel stream held behind section %0d", held));
+      sink_hold = 1'b1;
+      for (int k = 0; k <= held + 1; k++) begin
+        if (k == held) begin
+          gap_percent = 0;
+          long_gap_permille = 0;
+        end
+        program_section(k);
+      end
+      flowing = 2 * section_slice_beats[held + 1] + section_line_beats[held + 1] + 1;
+      composite_beat = section_first_beat[held + 1] + flowing;
+      wait_beats(composite_beat - section_first_beat[0], 200000);
+      wait_clk(300);
+      check(source_index == composite_beat,
+            $sformatf("section %0d took %0d beats while the readout was held, expected %0d", held + 1,
+                      source_index - section_first_beat[held + 1], flowing));
+      check_consecutive(section_first_beat[held + 1], flowing, $sformatf("section %0d first two slices", held + 1));
+      sink_hold = 1'b0;
+      gap_percent = 25;
+      long_gap_permille = 8;
+      for (int k = held + 2; k < section_count; k++) begin
+        program_section(k);
+      end
+    end else begin
+      for (int k = 0; k < section_count; k++) begin
+        program_section(k);
+      end
+    end
+    wait_readouts(section_count, 400000);
+    check_idle(section_count);
+    check_readout_waits(0, section_count - 1);
+    note($sformatf("%0d pixel beats checked under stalls", pixel_beats_taken));
+  endtask
+
+  task automatic test_ahb();
+    logic [31:0] data;
+    logic        error;
+    logic [31:0] value;
+    logic [31:0] negative_pattern;
+    logic [31:0] positive_pattern;
+    int          depths [6];
+    int          entries [3];
+    logic [11:0] unmapped_addresses [12];
+
+    note("identity and reset values");
+    ahb_read_expect(ADDRESS_ID, IDENTITY);
+    ahb_read_expect(ADDRESS_STATUS, 32'd0);
+    ahb_read_expect(ADDRESS_CONTROL, 32'd0);
+    for (int i = 0; i < 10; i++) begin
+      ahb_read_expect(geometry_address(i), 32'd0);
+    end
+
+    note("IDLE, BUSY and unselected transfers");
+    sequence_clear();
+    sequence_add(1'b1, TRANS_IDLE, ADDRESS_X_OFFSET, 1'b1, 3'd2, 32'h1111);
+    sequence_add(1'b1, TRANS_BUSY, ADDRESS_X_OFFSET, 1'b1, 3'd2, 32'h2222);
+    sequence_add(1'b0, TRANS_NONSEQ, ADDRESS_X_OFFSET, 1'b1, 3'd2, 32'h3333);
+    sequence_add(1'b1, TRANS_IDLE, ADDRESS_ID, 1'b0, 3'd2, 32'd0);
+    sequence_add(1'b0, TRANS_NONSEQ, ADDRESS_ID, 1'b0, 3'd2, 32'd0);
+    sequence_read_word(ADDRESS_X_OFFSET);
+    sequence_run();
+    for (int i = 0; i < 5; i++) begin
+      check(sequence_error[i] === 1'b0 && sequence_waits[i] == 0 && sequence_end[i] == sequence_start[i] + 1,
+            $sformatf("idle transfer %0d ends with hresp %b after %0d cycles", i, sequence_error[i],
+                      sequence_end[i] - sequence_start[i]));
+    end
+    check(sequence_error[5] === 1'b0 && sequence_rdata[5] === 32'd0,
+          $sformatf("X_OFFSET reads %h after IDLE and unselected writes", sequence_rdata[5]));
+
+    note("back-to-back writes and reads with sign extension");
+    for (int pass = 0; pass < 2; pass++) begin
+      sequence_clear();
+      for (int i = 0; i < 10; i++) begin
+        negative_pattern = 32'hF0F8_8000 + 32'(i * 32'h111);
+        positive_pattern = 32'h0F07_7FF0 - 32'(i * 32'h11);
+        sequence_write_word(geometry_address(i), pass == 0 ? negative_pattern : positive_pattern);
+      end
+      for (int i = 0; i < 10; i++) begin
+        sequence_read_word(geometry_address(i));
+      end
+      sequence_run();
+      for (int i = 0; i < 10; i++) begin
+        check(sequence_error[i] === 1'b0, $sformatf("write %h refused", geometry_address(i)));
+        check(sequence_error[10 + i] === 1'b0 &&
+              sequence_rdata[10 + i] === readback_value(geometry_address(i), sequence_wdata[i]),
+              $sformatf("register %h reads %h after writing %h, expected %h", geometry_address(i),
+                        sequence_rdata[10 + i], sequence_wdata[i], readback_value(geometry_address(i), sequence_wdata[i])));
+      end
+    end
+    sequence_clear();
+    sequence_write_word(ADDRESS_X_OFFSET, 32'h0000_1357);
+    sequence_read_word(ADDRESS_X_OFFSET);
+    sequence_add(1'b1, TRANS_IDLE, ADDRESS_ID, 1'b0, 3'd2, 32'd0);
+    sequence_write_word(ADDRESS_X_OFFSET, 32'hFFFF_9BDF);
+    sequence_read_word(ADDRESS_X_OFFSET);
+    sequence_write_word(ADDRESS_Z_DRIFT, 32'h0008_0001);
+    sequence_read_word(ADDRESS_Z_DRIFT);
+    sequence_run();
+    check(sequence_rdata[1] === 32'h0000_1357 && sequence_rdata[4] === 32'hFFFF_9BDF &&
+          sequence_rdata[6] === 32'hFFF8_0001,
+          $sformatf("read after write gives %h %h %h", sequence_rdata[1], sequence_rdata[4], sequence_rdata[6]));
+
+    note("table entries and their unused bits");
+    sequence_clear();
+    sequence_write_word(table_address(5), 32'hFFFF_FFFF);
+    sequence_write_word(table_address(95), 32'hA123_4567);
+    sequence_write_word(table_address(32), 32'h0000_01FF);
+    sequence_read_word(table_address(5));
+    sequence_read_word(table_address(95));
+    sequence_read_word(table_address(32));
+    sequence_run();
+    check(sequence_rdata[3] === 32'h07FF_FFFF && sequence_rdata[4] === 32'h0123_4567 && sequence_rdata[5] === 32'h0000_01FF,
+          $sformatf("table entries read %h %h %h", sequence_rdata[3], sequence_rdata[4], sequence_rdata[5]));
+
+    note("refused transfers");
+    unmapped_addresses = '{12'h00C, 12'h018, 12'h01C, 12'h02C, 12'h03C, 12'h048, 12'h04C, 12'h100, 12'h3FC, 12'h580,
+                           12'h800, 12'hFFC};
+    foreach (unmapped_addresses[i]) begin
+      ahb_expect_refusal(unmapped_addresses[i], 1'b0, 3'd2, 32'd0, 1'b0, "unmapped address");
+      ahb_expect_refusal(unmapped_addresses[i], 1'b1, 3'd2, 32'h0000_0001, 1'b0, "unmapped address");
+    end
+    for (int size = 0; size < 8; size++) begin
+      if (size != 2) begin
+        ahb_expect_refusal(ADDRESS_X_OFFSET, 1'b1, 3'(size), 32'h0000_0042, 1'b0, "hsize");
+        ahb_expect_refusal(ADDRESS_ID, 1'b0, 3'(size), 32'd0, 1'b0, "hsize");
+      end
+    end
+    ahb_expect_refusal(ADDRESS_X_OFFSET + 12'd1, 1'b1, 3'd2, 32'h0000_0043, 1'b0, "unaligned");
+    ahb_expect_refusal(ADDRESS_X_OFFSET + 12'd2, 1'b1, 3'd2, 32'h0000_0044, 1'b0, "unaligned");
+    ahb_expect_refusal(ADDRESS_X_TABLE + 12'd3, 1'b1, 3'd2, 32'h0000_0045, 1'b0, "unaligned");
+    ahb_expect_refusal(ADDRESS_ID + 12'd1, 1'b0, 3'd2, 32'd0, 1'b0, "unaligned");
+    ahb_expect_refusal(ADDRESS_Y_TABLE + 12'd2, 1'b0, 3'd2, 32'd0, 1'b0, "unaligned");
+    ahb_expect_refusal(ADDRESS_ID, 1'b1, 3'd2, 32'h0000_0000, 1'b0, "write to ID");
+    ahb_expect_refusal(ADDRESS_STATUS, 1'b1, 3'd2, 32'h0000_0001, 1'b0, "write to STATUS");
+    ahb_read_expect(ADDRESS_X_OFFSET, 32'hFFFF_9BDF);
+    ahb_read_expect(table_address(5), 32'h07FF_FFFF);
+    ahb_read_expect(ADDRESS_ID, IDENTITY);
+    ahb_read_expect(ADDRESS_STATUS, 32'd0);
+
+    note("refused transfers between accepted ones");
+    sequence_clear();
+    sequence_write_word(12'h00C, 32'h0000_0001);
+    sequence_read_word(ADDRESS_ID);
+    sequence_add(1'b1, TRANS_NONSEQ, ADDRESS_X_OFFSET, 1'b1, 3'd0, 32'h0000_0055);
+    sequence_read_word(ADDRESS_X_OFFSET);
+    sequence_write_word(ADDRESS_STATUS, 32'h0000_0001);
+    sequence_write_word(ADDRESS_Y_OFFSET, 32'h0000_2468);
+    sequence_read_word(ADDRESS_Y_OFFSET);
+    sequence_run();
+    check(sequence_error[0] === 1'b1 && sequence_error[2] === 1'b1 && sequence_error[4] === 1'b1,
+          "refused transfer in a sequence ends with OKAY");
+    check(sequence_error[1] === 1'b0 && sequence_rdata[1] === IDENTITY, "ID read after an ERROR fails");
+    check(sequence_error[3] === 1'b0 && sequence_rdata[3] === 32'hFFFF_9BDF, "X_OFFSET changed by a refused write");
+    check(sequence_error[5] === 1'b0 && sequence_error[6] === 1'b0 && sequence_rdata[6] === 32'h0000_2468,
+          "write and read after an ERROR fail");
+
+    note("commit rules");
+    ahb_write(ADDRESS_CONTROL, 32'h0, 1'b0);
+    ahb_write(ADDRESS_CONTROL, 32'h2, 1'b0);
+    ahb_read_expect(ADDRESS_STATUS, 32'd0);
+    depths = '{0, 1, 2, 257, 300, 511};
+    foreach (depths[i]) begin
+      ahb_write(ADDRESS_DEPTH, 32'(depths[i]), 1'b0);
+      ahb_expect_refusal(ADDRESS_CONTROL, 1'b1, 3'd2, 32'h1, 1'b1, $sformatf("COMMIT with DEPTH %0d", depths[i]));
+      ahb_read_expect(ADDRESS_STATUS, 32'd0);
+    end
+
+    note("first set committed and pending");
+    prepare_stream(0, section_count - 1);
+    write_table_set(section_table_set[0]);
+    check_table_set(section_table_set[0]);
+    write_geometry(0);
+    commit_set();
+    ahb_read_expect(ADDRESS_STATUS, STATUS_PENDING);
+    ahb_expect_refusal(ADDRESS_CONTROL, 1'b1, 3'd2, 32'h1, 1'b1, "COMMIT while PENDING");
+    ahb_read_expect(ADDRESS_STATUS, STATUS_PENDING);
+    ahb_write(ADDRESS_X_OFFSET, 32'h0000_4321, 1'b0);
+    ahb_read_expect(ADDRESS_X_OFFSET, 32'h0000_4321);
+    ahb_write(table_address(0), table_memory[96 * section_table_set[0]], 1'b0);
+
+    note("table writes refused while the section is active");
+    source_stop = section_first_beat[0] + 100;
+    source_enable = 1'b1;
+    wait_beats(100, 20000);
+    wait_clk(40);
+    ahb_read_expect(ADDRESS_STATUS, STATUS_ACTIVE);
+    entries = '{3, 40, 77};
+    foreach (entries[i]) begin
+      value = table_memory[96 * section_table_set[0] + entries[i]];
+      ahb_expect_refusal(table_address(entries[i]), 1'b1, 3'd2, ~value, 1'b1, "table write while ACTIVE");
+      ahb_read_expect(table_address(entries[i]), readback_value(table_address(entries[i]), value));
+    end
+    sequence_clear();
+    sequence_write_word(table_address(64), 32'h0000_0000);
+    sequence_read_word(table_address(64));
+    sequence_run();
+    check(sequence_error[0] === 1'b1 && sequence_error[1] === 1'b0 &&
+          sequence_rdata[1] === readback_value(table_address(64), table_memory[96 * section_table_set[0] + 64]),
+          "table write while ACTIVE changes the entry or is not refused");
+
+    note("next set committed while the section runs");
+    if (section_count > 1 && section_table_set[1] == section_table_set[0]) begin
+      write_geometry(1);
+      commit_set();
+      ahb_read_expect(ADDRESS_STATUS, STATUS_ACTIVE | STATUS_PENDING);
+      ahb_expect_refusal(ADDRESS_CONTROL, 1'b1, 3'd2, 32'h1, 1'b1, "COMMIT while PENDING");
+      ahb_write(ADDRESS_X_OFFSET, 32'h0000_2BCD, 1'b0);
+      ahb_write(ADDRESS_LEVEL, 32'h0000_0002, 1'b0);
+      ahb_read_expect(ADDRESS_X_OFFSET, 32'h0000_2BCD);
+    end else begin
+      fail("case has no second section with the same table set");
+    end
+
+    note("readout held behind the next section");
+    sink_hold = 1'b1;
+    source_stop = section_first_beat[section_count];
+    wait_beats(section_beats[0] + 1, 40000);
+    wait_clk(100);
+    ahb_read(ADDRESS_STATUS, data, error);
+    check(error === 1'b0 && (data & STATUS_READOUT) != 0 && data[31:16] == 16'd0,
+          $sformatf("STATUS %h while the first readout is held", data));
+    sink_hold = 1'b0;
+    for (int k = 2; k < section_count; k++) begin
+      program_section(k);
+    end
+    wait_readouts(section_count, 200000);
+    check_idle(section_count);
+  endtask
+
+  // Core reset
+  longint reset_rise_edge = 0;
+
+  task automatic core_reset_pulse(input real width_ns);
+    source_enable = 1'b0;
+    rst_n = 1'b0;
+    #(width_ns);
+    rst_n = 1'b1;
+    reset_rise_edge = hclk_cycle;
+    check_first_access_refused("rst_n");
+  endtask
+
+  // Check that an access in the first hclk cycle after a reset ends is refused
+  task automatic check_first_access_refused(input string reset_name);
+    sequence_clear();
+    sequence_read_word(ADDRESS_ID);
+    sequence_run();
+    check(sequence_start[0] == reset_rise_edge, "first access after the reset missed its cycle");
+    check(sequence_error[0] === 1'b1, $sformatf("access in the first hclk cycle after %s rises ends with OKAY", reset_name));
+  endtask
+
+  // Check the state that a core reset leaves
+  task automatic check_after_core_reset();
+    while (hclk_cycle < reset_rise_edge + 8) begin
+      @(posedge hclk);
+    end
+    ahb_read_expect(ADDRESS_ID, IDENTITY);
+    ahb_read_expect(ADDRESS_STATUS, 32'd0);
+    sequence_clear();
+    for (int i = 0; i < 10; i++) begin
+      sequence_read_word(geometry_address(i));
+    end
+    sequence_run();
+    for (int i = 0; i < 10; i++) begin
+      check(sequence_error[i] === 1'b0 && sequence_rdata[i] === 32'd0,
+            $sformatf("register %h reads %h after the core reset", geometry_address(i), sequence_rdata[i]));
+    end
+  endtask
+
+  // Check that no beat is taken before a commit
+  task automatic check_stream_blocked();
+    prepare_stream(0, section_count - 1);
+    source_enable = 1'b1;
+    wait_clk(100);
+    check(beats_taken == 0, "voxel beat taken after the core reset before a commit");
+  endtask
+
+  task automatic run_after_core_reset(input int last);
+    prepare_stream(0, last);
+    source_enable = 1'b1;
+    for (int k = 0; k <= last; k++) begin
+      program_section(k);
+    end
+    wait_readouts(last + 1, 200000);
+    check_idle(last + 1);
+  endtask
+
+  // Interrupt an access by a core reset
+  // An OKAY is accepted while the acknowledge of a completed access may still be crossing, so up to
+  // four hclk edges after the fall. A table write that ends with OKAY must then show its data.
+  task automatic core_reset_during_access(input int index, input int target, input real delay_ns, input real width_ns);
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] data;
+    logic        error;
+    longint      fall_edge;
+    longint      edges_after;
+    logic        refused;
+
+    address = target == 0 ? ADDRESS_X_OFFSET : target == 1 ? table_address(10 + index % 20) : ADDRESS_ID;
+    value = 32'h0000_1200 + 32'(index);
+    old_value = 32'd0;
+    if (target == 1) begin
+      ahb_read(address, old_value, error);
+    end
+    sequence_clear();
+    if (target == 2) begin
+      sequence_read_word(address);
+    end else begin
+      sequence_write_word(address, value);
+    end
+    fall_edge = 0;
+    fork
+      sequence_run();
+      begin
+        @(posedge hclk);
+        #(delay_ns);
+        rst_n = 1'b0;
+        fall_edge = hclk_cycle;
+        #(width_ns);
+        rst_n = 1'b1;
+        reset_rise_edge = hclk_cycle;
+      end
+    join
+    edges_after = sequence_end[0] + 1 - fall_edge;
+    refused = sequence_error[0];
+    note($sformatf("access %0d to %h: rst_n %0.1f ns wide, %0.1f ns into the access, ends %s %0d edges after the fall",
+                   index, address, width_ns, delay_ns, sequence_error[0] ? "ERROR" : "OKAY", edges_after));
+    if (edges_after > 0) begin
+      check(sequence_error[0] === 1'b1 || edges_after <= 4,
+            $sformatf("access %0d ends with OKAY %0d hclk edges after rst_n fell", index, edges_after));
+    end else begin
+      check(sequence_error[0] === 1'b0, $sformatf("access %0d ended before the reset with ERROR", index));
+    end
+    if (target == 2 && sequence_error[0] === 1'b0) begin
+      check(sequence_rdata[0] === IDENTITY, $sformatf("ID reads %h across a core reset", sequence_rdata[0]));
+    end
+    while (hclk_cycle < reset_rise_edge + 9) begin
+      @(posedge hclk);
+    end
+
+    // Check that the write was done when it ended with OKAY, and is never repeated
+    if (target == 0) begin
+      ahb_read_expect(ADDRESS_X_OFFSET, 32'd0);
+    end else if (target == 1) begin
+      ahb_read(address, data, error);
+      if (refused === 1'b0) begin
+        check(error === 1'b0 && data === value, $sformatf("table entry reads %h after a write that ended with OKAY", data));
+      end else begin
+        check(error === 1'b0 && (data === old_value || data === value),
+              $sformatf("table entry reads %h after an interrupted write, %h before it", data, old_value));
+      end
+      ahb_write(address, 32'h0000_0600 + 32'(index), 1'b0);
+      wait_hclk(20);
+      ahb_read_expect(address, 32'h0000_0600 + 32'(index));
+    end
+    ahb_read_expect(ADDRESS_STATUS, 32'd0);
+  endtask
+
+  task automatic test_reset_core();
+    real delays [9];
+    real widths [3];
+    int  beats;
+
+    note("long core reset in mid-section");
+    prepare_stream(0, section_count - 1);
+    source_enable = 1'b1;
+    program_section(0);
+    wait_beats(section_beats[0] / 2, 20000);
+    #0.29;
+    core_reset_pulse(40.0);
+    check_after_core_reset();
+    check_stream_blocked();
+    note("tables kept through the core reset");
+    check_table_set(loaded_table_set);
+    run_after_core_reset(section_count - 1);
+
+    note("short core reset during a readout");
+    prepare_stream(0, 0);
+    sink_hold = 1'b1;
+    source_enable = 1'b1;
+    program_section(0);
+    while (pix_valid !== 1'b1) begin
+      @(posedge clk);
+    end
+    sink_hold = 1'b0;
+    wait_clk(3);
+    sink_hold = 1'b1;
+    wait_clk(5);
+    #0.41;
+    sink_stop_section = sink_section;
+    sink_hold = 1'b0;
+    core_reset_pulse(3.7);
+    check_after_core_reset();
+    wait_clk(50);
+    run_after_core_reset(0);
+
+    note("core reset 50 ps after a clk edge with a beat taken");
+    prepare_stream(0, 0);
+    source_enable = 1'b1;
+    program_section(0);
+    wait_beats(10, 20000);
+    @(posedge clk);
+    while (!(vox_valid && vox_ready)) begin
+      @(posedge clk);
+    end
+    #0.05;
+    source_enable = 1'b0;
+    rst_n = 1'b0;
+    beats = beats_taken;
+    #1.5;
+    rst_n = 1'b1;
+    reset_rise_edge = hclk_cycle;
+    check_first_access_refused("rst_n");
+    check(beats_taken == beats, "voxel beat taken while rst_n was low");
+    check_after_core_reset();
+    check_stream_blocked();
+    run_after_core_reset(0);
+
+    note("core reset during AHB writes and reads");
+    delays = '{0.4, 1.9, 3.3, 4.6, 6.1, 7.7, 9.4, 11.0, 13.2};
+    widths = '{1.3, 3.7, 30.0};
+    for (int target = 0; target < 3; target++) begin
+      for (int i = 0; i < 9; i++) begin
+        core_reset_during_access(10 * target + i, target, delays[i] + 0.2 * target, widths[(i + target) % 3]);
+      end
+    end
+    loaded_table_set = -1;
+
+    note("AHB accesses while rst_n is low");
+    #0.37;
+    rst_n = 1'b0;
+    wait_hclk(3);
+    ahb_expect_refusal(ADDRESS_ID, 1'b0, 3'd2, 32'd0, 1'b0, "read while rst_n is low");
+    ahb_expect_refusal(ADDRESS_X_OFFSET, 1'b1, 3'd2, 32'h77, 1'b0, "write while rst_n is low");
+    ahb_expect_refusal(ADDRESS_CONTROL, 1'b1, 3'd2, 32'h1, 1'b0, "COMMIT while rst_n is low");
+    #0.73;
+    rst_n = 1'b1;
+    reset_rise_edge = hclk_cycle;
+    check_first_access_refused("rst_n");
+    check_after_core_reset();
+
+    note("full run after the resets");
+    run_after_core_reset(section_count - 1);
+  endtask
+
+  // Fabric reset
+  task automatic fabric_reset_pulse(input real width_ns, input int access_edge);
+    hresetn = 1'b0;
+    #(width_ns);
+    hresetn = 1'b1;
+    reset_rise_edge = hclk_cycle;
+    if (access_edge == 1) begin
+      check_first_access_refused("hresetn");
+    end else begin
+      repeat (access_edge - 1) @(posedge hclk);
+      sequence_clear();
+      sequence_read_word(ADDRESS_ID);
+      sequence_run();
+      check(sequence_start[0] == reset_rise_edge + access_edge - 1, "access after hresetn missed its cycle");
+      if (access_edge <= 2) begin
+        check(sequence_error[0] === 1'b1,
+              $sformatf("access in hclk cycle %0d after hresetn rises ends with OKAY", access_edge));
+      end else begin
+        check(sequence_error[0] === 1'b0 && sequence_rdata[0] === IDENTITY,
+              $sformatf("access in hclk cycle %0d after hresetn rises reads %h hresp %b", access_edge,
+                        sequence_rdata[0], sequence_error[0]));
+      end
+    end
+  endtask
+
+  task automatic fabric_reset_during_access(input int index, input logic write, input real delay_ns);
+    logic [31:0] value_before;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic        error;
+    longint      fall_edge;
+    longint      edges_after;
+    logic        ready_at_fall;
+
+    ahb_read(ADDRESS_X_OFFSET, value_before, error);
+    value = 32'h0000_3A00 + 32'(index);
+    sequence_clear();
+    if (write) begin
+      sequence_write_word(ADDRESS_X_OFFSET, value);
+    end else begin
+      sequence_read_word(ADDRESS_ID);
+    end
+    fall_edge = 0;
+    fork
+      sequence_run();
+      begin
+        @(posedge hclk);
+        #(delay_ns);
+        ready_at_fall = ahb_hreadyout;
+        hresetn = 1'b0;
+        fall_edge = hclk_cycle;
+        #12.3;
+        hresetn = 1'b1;
+        reset_rise_edge = hclk_cycle;
+      end
+    join
+    edges_after = sequence_end[0] + 1 - fall_edge;
+    if (edges_after == 1 && ready_at_fall === 1'b1) begin
+      note($sformatf("access %0d was ending as hresetn fell", index));
+    end else if (edges_after > 0) begin
+      check(sequence_error[0] === 1'b1 && edges_after <= 3,
+            $sformatf("access %0d ends with hresp %b %0d hclk edges after hresetn fell", index, sequence_error[0],
+                      edges_after));
+    end else begin
+      check(sequence_error[0] === 1'b0, $sformatf("access %0d ended before the reset with ERROR", index));
+    end
+    if (!write && sequence_error[0] === 1'b0) begin
+      check(sequence_rdata[0] === IDENTITY, $sformatf("ID reads %h across a fabric reset", sequence_rdata[0]));
+    end
+    note($sformatf("access %0d: hresetn %0.1f ns into the access, ends %s %0d edges after the fall",
+                   index, delay_ns, sequence_error[0] ? "ERROR" : "OKAY", edges_after));
+
+    // Check that an interrupted write is never repeated
+    while (hclk_cycle < reset_rise_edge + 3) begin
+      @(posedge hclk);
+    end
+    ahb_read(ADDRESS_X_OFFSET, data, error);
+    check(error === 1'b0 && (data === value_before || (write && data === readback_value(ADDRESS_X_OFFSET, value))),
+          $sformatf("X_OFFSET reads %h after an interrupted access, before it %h", data, value_before));
+    ahb_write(ADDRESS_X_OFFSET, 32'h0000_5B00 + 32'(index), 1'b0);
+    wait_hclk(20);
+    ahb_read_expect(ADDRESS_X_OFFSET, 32'h0000_5B00 + 32'(index));
+  endtask
+
+  task automatic test_reset_fabric();
+    real delays [5];
+    int  first_pixel;
+    int  breaks;
+
+    prepare_stream(0, section_count - 1);
+    source_enable = 1'b1;
+    program_section(0);
+    wait_beats(200, 20000);
+
+    note("short fabric reset in mid-section, access in its first cycle");
+    #0.33;
+    fabric_reset_pulse(2.9, 1);
+    note("long fabric reset, access in the second cycle");
+    #0.71;
+    fabric_reset_pulse(25.0, 2);
+    note("fabric reset, access in the fourth cycle");
+    #1.13;
+    fabric_reset_pulse(7.3, 4);
+
+    note("fabric reset during AHB writes and reads");
+    delays = '{0.6, 2.9, 5.3, 8.1, 10.2};
+    for (int i = 0; i < 5; i++) begin
+      fabric_reset_during_access(i, 1'b1, delays[i]);
+    end
+    fabric_reset_during_access(10, 1'b0, 3.1);
+    fabric_reset_during_access(11, 1'b0, 6.7);
+    check(section_first_edge[0] > 0 && source_index < section_first_beat[1], "section 0 ended before the fabric resets");
+
+    note("fabric reset during the readout");
+    wait_beats(section_beats[0], 20000);
+    check_consecutive(section_first_beat[0], section_beats[0], "section 0 across fabric resets");
+    while (pixel_beats_taken < 100) begin
+      @(posedge clk);
+    end
+    first_pixel = pixel_beats_taken;
+    #0.53;
+    hresetn = 1'b0;
+    #20.1;
+    hresetn = 1'b1;
+    wait_hclk(4);
+    wait_clk(40);
+    breaks = 0;
+    for (int p = first_pixel; p < pixel_beats_taken; p++) begin
+      if (pixel_edge[p] != pixel_edge[p - 1] + 1) begin
+        breaks++;
+      end
+    end
+    check(breaks == 0, $sformatf("readout paused %0d times across a fabric reset", breaks));
+
+    for (int k = 1; k < section_count; k++) begin
+      program_section(k);
+    end
+    wait_readouts(section_count, 200000);
+    check_idle(section_count);
+  endtask
+
+  // Watchdog
+  longint watchdog_cycles = 600000;
+
+  initial begin : watchdog
+    wait (clk_cycle > watchdog_cycles);
+    fail($sformatf("watchdog after %0d cycles", watchdog_cycles));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Main
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    source_random = xorshift(32'h2545_F491 ^ 32'(seed));
+    sink_random = xorshift(32'h9E37_79B9 ^ (32'(seed) << 8));
+    case (test_name)
+      "workload", "level0", "level1", "level2", "level3", "perspective", "saturate": case_name = test_name;
+      "stalls": case_name = "gaps";
+      "ahb", "reset_fabric": case_name = "mixed";
+      default: case_name = "level3";
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+    note($sformatf("LANES %0d, case %s, seed %0d, clk period %0.3f ns", LANES, case_name, seed, period_ns));
+    load_case(case_name);
+    reset_both();
+    ahb_read_expect(ADDRESS_ID, IDENTITY);
+    note("reset done");
+
+    case (test_name)
+      "workload": test_workload();
+      "level0", "level1", "level2", "level3", "perspective", "saturate": test_plain();
+      "stalls": test_stalls();
+      "ahb": test_ahb();
+      "reset_core": test_reset_core();
+      "reset_fabric": test_reset_fabric();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_clk(20);
+    failures += ahb_violations + stream_violations;
+    note($sformatf("%0d checks, %0d pixel beats, %0d failures, %0d protocol violations, %0d cycles",
+                   checks, pixel_beats_taken, failures, ahb_violations + stream_violations, clk_cycle));
+    if (failures == 0 && checks > 0 && pixel_beats_taken > 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
