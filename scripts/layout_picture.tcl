@@ -25,9 +25,20 @@ gui::set_display_controls "Blockages/*" visible true
 gui::set_display_controls "Misc/Regions" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
-# Save the die at 1,600 pixels across
+# Show the estimated routing demand instead of the wires, when asked
+if {[info exists ::env(PICTURE_HEATMAP)] && $::env(PICTURE_HEATMAP) ne ""} {
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Heat Maps/$::env(PICTURE_HEATMAP)" visible true
+  puts "Picture: heat map $::env(PICTURE_HEATMAP)"
+}
+
+# Save the die at 1,600 pixels across, or at PICTURE_WIDTH
 set die [[ord::get_db_block] getDieArea]
 set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
   [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
-save_image -area $area -width 1600 $::env(PICTURE_FILE)
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -area $area -width $width $::env(PICTURE_FILE)
 puts "Picture: saved $::env(PICTURE_FILE)"

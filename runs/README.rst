@@ -1,0 +1,48 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. The record of the
+run is the file named in the first column. Slack is setup slack at the SS
+corner with 5% OCV and 20 ps uncertainty, from the flow's own timing unless
+the record says otherwise. Cells count standard cells without taps, and the
+instance count adds taps and the twelve SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - ``001-first-synthesis``
+     - synthesis
+     - not timed
+     -
+     -
+     -
+     -
+     - 74,461
+     - 10,728
+   * - ``002-first-placement``
+     - placement
+     - -45.5 (first pass -250)
+     - -5,575 (first pass -53,928)
+     - not run
+     - 6% of the die over capacity (first pass 20%)
+     - not routed
+     - 80,949
+     - 10,728 synthesized
+   * - ``003-placement``
+     - placement
+     - -7.3
+     - -15.3
+     - not run
+     - 6% of the die over capacity, peak 141%
+     - not routed
+     - 76,166
+     - 10,460 synthesized
