@@ -427,8 +427,32 @@ The outline is 1.5:1 wide. Its core area is the synthesized standard-cell
 area plus the twelve SRAMs (12 x 16.72 x 84.0 = 16,854 um2) over 64%, plus
 the keep-out. The keep-out is a square at the north-east corner of the core
 with a side of one fifth of the core height, holding no cells and no M1 to
-M7 shapes. The figures of the first synthesis and the resulting outline are
-in ``runs/``.
+M7 shapes. With W = 1.5 H and a keep-out of (H/5)^2 the core satisfies
+1.46 H^2 = (cell area + SRAM area) / 0.64.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Synthesized standard-cell area
+     - 10,460 um2
+   * - Cells and SRAMs over 64%
+     - 42,678 um2
+   * - Core height from the rule
+     - 171.0 um
+   * - Core height, rounded up to 2.16 um (rows and M4 tracks)
+     - 172.8 um
+   * - Core width
+     - 259.2 um
+   * - Keep-out side
+     - 34.56 um
+   * - Die, with 3.24 um and 2.16 um margins
+     - 265.68 x 177.12 um
+
+The two stacked slice tiers take 2 x 84.0 um of the 172.8 um, which leaves
+4.8 um between them. A tier is 92.8 um wide: four memories of 16.72 um and
+two pin channels of 12.96 um.
 
 The SRAMs are 84 um tall, half the core height, so they set the
 arrangement. The slice memories stand at the west edge in two tiers of
@@ -446,6 +470,35 @@ The voxel pins are on the west edge (M6), the pixel pins on the east edge
 below the keep-out (M4 and M6) and the AHB and scan pins on the south edge
 (M5 and M7). Signals use M2 to M7. The power grid has M1 and M2 rails, M5
 and M6 straps and an M7 to M9 mesh, with the supply pins on M9.
+
+Clock trees
+^^^^^^^^^^^
+
+The ``clk`` tree reaches about 15,000 registers, the 40 clock gates and,
+behind their gates, the twelve SRAM clock pins. The SRAMs hang on the
+register tree, not on a tree of their own, so that their read data and the
+channel registers see the same edge. The targets follow from the sign-off
+limits and the stage budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Target
+     - Reason
+   * - Skew between registers
+     - 30 ps
+     - Port registers must lie within 30 ps of the mean arrival
+   * - Clock-pin slew at TT
+     - 60 ps
+     - Kit limit for clock pins
+   * - Insertion delay
+     - about 300 ps
+     - A buffer tree on M5 across 259 um; the 5% derate on it costs the
+       stage budget about 30 ps
+   * - ``hclk`` tree
+     - skew 30 ps
+     - The fabric half has a few hundred registers behind the test clock mux
 
 Stage budget
 ^^^^^^^^^^^^

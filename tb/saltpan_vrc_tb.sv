@@ -721,6 +721,15 @@ module saltpan_vrc_tb;
     end
   endtask
 
+  // Overwrite every shadow register while a set is pending, which must not reach that set
+  // The pattern flips the level, the depth and high bits of every offset field, so each
+  // field alone would change the section's pixels.
+  task automatic scramble_shadow(input int k);
+    for (int i = 0; i < 10; i++) begin
+      ahb_write(geometry_address(i), program_memory[12 * k + i] ^ 32'h0004_4445, 1'b0);
+    end
+  endtask
+
   task automatic commit_set();
     ahb_write(ADDRESS_CONTROL, 32'h1, 1'b0);
   endtask
@@ -1080,6 +1089,7 @@ module saltpan_vrc_tb;
     ahb_read_expect(ADDRESS_STATUS, STATUS_PENDING);
     ahb_expect_refusal(ADDRESS_CONTROL, 1'b1, 3'd2, 32'h1, 1'b1, "COMMIT while PENDING");
     ahb_read_expect(ADDRESS_STATUS, STATUS_PENDING);
+    scramble_shadow(0);
     ahb_write(ADDRESS_X_OFFSET, 32'h0000_4321, 1'b0);
     ahb_read_expect(ADDRESS_X_OFFSET, 32'h0000_4321);
     ahb_write(table_address(0), table_memory[96 * section_table_set[0]], 1'b0);
@@ -1110,6 +1120,7 @@ module saltpan_vrc_tb;
       commit_set();
       ahb_read_expect(ADDRESS_STATUS, STATUS_ACTIVE | STATUS_PENDING);
       ahb_expect_refusal(ADDRESS_CONTROL, 1'b1, 3'd2, 32'h1, 1'b1, "COMMIT while PENDING");
+      scramble_shadow(1);
       ahb_write(ADDRESS_X_OFFSET, 32'h0000_2BCD, 1'b0);
       ahb_write(ADDRESS_LEVEL, 32'h0000_0002, 1'b0);
       ahb_read_expect(ADDRESS_X_OFFSET, 32'h0000_2BCD);
