@@ -21,6 +21,7 @@ FORCE:
 include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
+include mk/checks.mk
 
 .PHONY: ci model function latency lanes xcheck placed-checks
 
@@ -50,6 +51,7 @@ placed-checks: place
 	$(MAKE) early EARLY_DESIGN=$(LAYOUT_RESULTS)/$(PLACED_STAGE).def
 	$(MAKE) layout-netlist LAYOUT_STAGE=$(PLACED_STAGE)
 	$(MAKE) eqcheck EQ_NETLIST=$(LAYOUT_RESULTS)/$(PLACED_STAGE).v
+	$(MAKE) layout-checks CHECK_STAGE=$(PLACED_STAGE)
 
 # Everything that runs on each landing
 ci: model function latency xcheck lanes placed-checks

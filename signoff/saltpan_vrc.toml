@@ -65,3 +65,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by placement after the floorplan"
+
+# Coverage
+[[coverage.exclude]]
+module = "stage_control"
+text = ["accum_read_address_next[b] = accum_early_next[b] ?"]
+reason = "the early accumulator read exists only at LANES = 8, and the bench runs the delivered LANES = 4"

@@ -1,0 +1,73 @@
+# Project checks on a layout and its netlist
+
+CHECK_STAGE ?= 3_place
+CHECK_DESIGN ?= $(LAYOUT_RESULTS)/$(CHECK_STAGE).def
+CHECK_NETLIST ?= $(LAYOUT_RESULTS)/$(CHECK_STAGE).v
+CHECK_SPEF ?=
+CHECK_WORK ?= $(CURDIR)/build/checks
+
+# Run one check script on a design, or the scan harness on a netlist
+check_layout = FLOW_HOME=$(FLOW_HOME) CHECK_PROJECT=$(CURDIR) CHECK_DESIGN=$(2) $(if $(CHECK_SPEF),CHECK_SPEF=$(CHECK_SPEF)) \
+	openroad -no_splash -exit $(CURDIR)/scripts/$(1).tcl
+check_scan = FLOW_HOME=$(FLOW_HOME) tclsh $(CURDIR)/tests/scan/check_scan.tcl -netlist $(1) -work $(2)
+
+.PHONY: check-fanout check-stage-balance check-vt check-scan layout-checks coverage checks-selftest
+
+check-fanout:
+	$(call check_layout,check_fanout,$(CHECK_DESIGN))
+
+# A routed stage takes its SPEF with CHECK_SPEF=FILE, else placement estimates
+check-stage-balance:
+	$(call check_layout,check_stage_balance,$(CHECK_DESIGN))
+
+check-vt:
+	$(call check_layout,check_vt,$(CHECK_DESIGN))
+
+check-scan:
+	$(call check_scan,$(CHECK_NETLIST),$(CHECK_WORK)/scan)
+
+# Run every layout check and report each verdict
+layout-checks:
+	@failed=""; \
+	$(call check_layout,check_fanout,$(CHECK_DESIGN)) || failed="$$failed fanout"; \
+	$(call check_layout,check_stage_balance,$(CHECK_DESIGN)) || failed="$$failed stage-balance"; \
+	$(call check_layout,check_vt,$(CHECK_DESIGN)) || failed="$$failed vt"; \
+	$(call check_scan,$(CHECK_NETLIST),$(CHECK_WORK)/scan) || failed="$$failed scan"; \
+	if [ -n "$$failed" ]; then echo "layout-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "layout-checks: PASS"
+
+# Line and branch coverage of the benches through the sign-off command
+coverage:
+	signoff run signoff/saltpan_vrc.toml --only coverage -j 4 --out build/signoff-coverage
+
+# Build a faulty input for each check and expect each check to fail on it
+# A case passes only when the check exits non-zero and its log gives the expected reason.
+BAD_DIR = $(CHECK_WORK)/bad
+bad_input = FLOW_HOME=$(FLOW_HOME) BAD_DESIGN=$(CHECK_DESIGN) BAD_NETLIST=$(CHECK_NETLIST) BAD_KIND=$(1) BAD_OUTPUT=$(BAD_DIR)/$(2)
+checks-selftest:
+	$(call bad_input,fanout,fanout.def) openroad -no_splash -exit scripts/make_bad_inputs.tcl
+	$(call bad_input,stages,stages.def) openroad -no_splash -exit scripts/make_bad_inputs.tcl
+	$(call bad_input,vt,vt.def) tclsh scripts/make_bad_inputs.tcl
+	$(call bad_input,scan_cut,scan_cut.v) tclsh scripts/make_bad_inputs.tcl
+	$(call bad_input,scan_enable,scan_enable.v) tclsh scripts/make_bad_inputs.tcl
+	@failed=""; \
+	expect_fail() { name=$$1; reason=$$2; shift 2; \
+		if "$$@" > $(BAD_DIR)/$$name.log 2>&1; then \
+			echo "selftest: $$name passed a faulty input"; failed="$$failed $$name"; \
+		elif ! grep -qE "$$reason" $(BAD_DIR)/$$name.log || ! grep -qE '^(SCAN )?FAIL' $(BAD_DIR)/$$name.log; then \
+			echo "selftest: $$name stopped without the expected reason, see $(BAD_DIR)/$$name.log"; failed="$$failed $$name"; \
+		else \
+			echo "selftest: $$name failed as expected: $$(grep -m1 -E "$$reason" $(BAD_DIR)/$$name.log)"; \
+		fi; }; \
+	expect_fail fanout 'Fanout: largest .* [1-9][0-9]* registers over it' \
+		env $(call check_layout,check_fanout,$(BAD_DIR)/fanout.def); \
+	expect_fail stages 'Stages: worst slack .* spread' \
+		env $(call check_layout,check_stage_balance,$(BAD_DIR)/stages.def); \
+	expect_fail vt 'Vt: SLVT .* limit' \
+		env $(call check_layout,check_vt,$(BAD_DIR)/vt.def); \
+	expect_fail scan_cut 'forks or stops' \
+		env $(call check_scan,$(BAD_DIR)/scan_cut.v,$(BAD_DIR)/scan); \
+	expect_fail scan_enable 'scan: chain .* FAIL' \
+		env $(call check_scan,$(BAD_DIR)/scan_enable.v,$(BAD_DIR)/scan); \
+	if [ -n "$$failed" ]; then echo "checks-selftest: FAIL:$$failed"; exit 1; fi; \
+	echo "checks-selftest: PASS"

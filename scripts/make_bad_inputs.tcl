@@ -1,0 +1,105 @@
+# Faulty inputs for the project checks
+
+set kind $::env(BAD_KIND)
+set output $::env(BAD_OUTPUT)
+file mkdir [file dirname $output]
+
+proc read_text {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+proc write_text {path text} {
+  set handle [open $path w]
+  puts -nonewline $handle $text
+  close $handle
+}
+
+# Read the placed design for the layout faults
+proc read_design {} {
+  set platform $::env(FLOW_HOME)/platforms/asap7
+  foreach lef [list $platform/lef/asap7_tech_1x_201209.lef \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform/lef/fakeram_256x128.lef] {
+    read_lef $lef
+  }
+  read_def $::env(BAD_DESIGN)
+  return [ord::get_db_block]
+}
+
+switch -- $kind {
+  fanout {
+    # Hang 30 more loads on one scan flop's output
+    set block [read_design]
+    set register ""
+    foreach inst [$block getInsts] {
+      if {[regexp {^SDF} [[$inst getMaster] getName]] && [string match *x_sum_s4* [$inst getName]]} {
+        set register $inst
+        break
+      }
+    }
+    set net [[$register findITerm QN] getNet]
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {$moved == 30} {
+        break
+      }
+      if {[regexp {^AND2x2} [[$inst getMaster] getName]]} {
+        set pin [$inst findITerm A]
+        $pin disconnect
+        $pin connect $net
+        incr moved
+      }
+    }
+    puts "Bad input: [$register getName] drives $moved more loads"
+    write_def $output
+  }
+  stages {
+    # Move one lane's x sum registers to the far corner of the die
+    set block [read_design]
+    set die [$block getDieArea]
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {[string match {g_lane?0?.u_lane_conv.x_sum_s4*} [string map {\\ {}} [$inst getName]]]} {
+        $inst setLocation [expr {[$die xMax] - 20000}] [expr {[$die yMin] + 2160}]
+        incr moved
+      }
+    }
+    puts "Bad input: $moved x sum registers of lane 0 moved to the south-east corner"
+    write_def $output
+  }
+  vt {
+    # Swap every LVT cell for its SLVT twin
+    set text [read_text $::env(BAD_DESIGN)]
+    set count [regsub -all {(\s[A-Za-z0-9]+_ASAP7_75t_)L(\s)} $text {\1SL\2} text]
+    puts "Bad input: $count LVT cells swapped for SLVT"
+    write_text $output $text
+  }
+  scan_enable {
+    # Tie one scan flop's SE pin low, so that it loads D while the chain shifts
+    set text [read_text $::env(BAD_NETLIST)]
+    regexp {TIELOx1_ASAP7_75t_[A-Z]+\s+\S+\s+\(\.L\(([^)]+)\)\)} $text -> tie
+    regexp -indices {SDFHx[0-9]_ASAP7_75t_[A-Z]+ [^;]*\.SE\(([^)]+)\)} $text -> range
+    set text [string replace $text [lindex $range 0] [lindex $range 1] $tie]
+    puts "Bad input: the first scan flop's SE pin tied to $tie"
+    write_text $output $text
+  }
+  scan_cut {
+    # Cut one chain by tying a scan flop's SI pin low
+    set text [read_text $::env(BAD_NETLIST)]
+    regexp {TIELOx1_ASAP7_75t_[A-Z]+\s+\S+\s+\(\.L\(([^)]+)\)\)} $text -> tie
+    regexp -indices {SDFHx[0-9]_ASAP7_75t_[A-Z]+ [^;]*\.SI\(([^)]+)\)} $text -> range
+    set text [string replace $text [lindex $range 0] [lindex $range 1] $tie]
+    puts "Bad input: the first scan flop's SI pin tied to $tie"
+    write_text $output $text
+  }
+  default {
+    puts "Bad input: unknown kind $kind"
+    exit 1
+  }
+}
+exit 0
