@@ -211,10 +211,14 @@ position.
    * - 10
      - Read data registered in the pin channel
    * - 11
-     - Slice s written (at LANES = 8, stage 10); data carried east
-   * - 12 to 14
+     - Slice s written (at LANES = 8, stage 10); the west channel's read
+       words cross to the east channel of their tier
+   * - 12
+     - Read words of the tier selected in its east channel and carried to
+       the lanes
+   * - 13 to 15
      - z pass
-   * - 15 to 19
+   * - 16 to 19
      - Transport to the accumulator memories
    * - 20
      - Accumulator read (stage 19 in the case below)
@@ -458,8 +462,13 @@ The SRAMs are 84 um tall, half the core height, so they set the
 arrangement. The slice memories stand at the west edge in two tiers of
 four, one at the north edge and one at the south edge. Within a tier the two
 memories of one phase face each other across a pin channel (orientations MY
-and R0), and each channel holds that phase's read and write registers, so
-that only positions, addresses and controls cross the tier. The accumulator
+and R0), and each channel holds that phase's read and write registers. The
+pin channels of stacked tiers are closed at both ends, so every net leaves
+eastward over the memories on M6, the only horizontal layer there (about
+885 usable tracks across a tier). Each tier therefore takes one write word
+at its east edge for both of its channels, and its east channel selects
+the read words of the phase that was read, so about 100 write, 200 read and
+a few dozen address and control bits cross each tier. The accumulator
 memories form one tier of four against the east edge below the keep-out,
 arranged in the same way with channels open at both ends. The convolver
 lanes lie as horizontal bands between the two groups, the compositors at

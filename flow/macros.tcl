@@ -153,59 +153,91 @@ foreach inst [concat $slice_memories $accum_memories] {
 
 # Add the unnamed logic that lies wholly between a channel's cells
 # Synthesis flattens the channel module, so only its registers keep its name. A gate
-# joins when every load of its output is in the channel and one of its inputs comes
-# from there, which takes in the read selects and the write data and address logic.
+# joins when each load of its output is in the channel or is such a gate, and the
+# channel feeds it directly or through such gates. This takes in the read selects,
+# the tier merge and the write data and address logic, also where an inverter stands
+# between a register and the gate that it feeds.
+proc loads_within {inst inside loading} {
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set other [$load getInst]
+      if {![dict exists $inside $other] && ![dict exists $loading $other]} {
+        return 0
+      }
+      incr loads
+    }
+  }
+  return [expr {$loads > 0}]
+}
+
 proc absorb_logic {members} {
   set inside {}
   foreach inst $members {
     dict set inside $inst 1
   }
-  for {set round 0} {$round < 6} {incr round} {
-    set candidates {}
-    dict for {inst flag} $inside {
+
+  # Walk back from the channel through gates whose loads all lie in it
+  set loading {}
+  set front [dict keys $inside]
+  for {set round 0} {$round < 6 && [llength $front] > 0} {incr round} {
+    set next {}
+    foreach inst $front {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} {
           continue
         }
-        foreach other [$net getITerms] {
-          set candidate [$other getInst]
-          if {![dict exists $inside $candidate] && [string match _* [$candidate getName]] && \
-              ![[$candidate getMaster] isSequential]} {
-            dict set candidates $candidate 1
+        foreach driver [$net getITerms] {
+          set candidate [$driver getInst]
+          if {![$driver isOutputSignal] || [dict exists $inside $candidate] || [dict exists $loading $candidate]} {
+            continue
+          }
+          if {![string match _* [$candidate getName]] || [[$candidate getMaster] isSequential]} {
+            continue
+          }
+          if {[loads_within $candidate $inside $loading]} {
+            dict set loading $candidate 1
+            lappend next $candidate
           }
         }
       }
     }
+    set front $next
+  }
+
+  # Keep the gates that the channel feeds, walking forward
+  for {set round 0} {$round < 6} {incr round} {
     set added 0
-    dict for {candidate flag} $candidates {
-      set loads_inside 1
-      set fed_inside 0
+    dict for {candidate flag} $loading {
+      if {[dict exists $inside $candidate]} {
+        continue
+      }
       foreach iterm [$candidate getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} {
           continue
         }
-        if {[$iterm isOutputSignal]} {
-          if {[llength [$net getBTerms]] > 0} {
-            set loads_inside 0
-          }
-          foreach load [$net getITerms] {
-            if {[$load isInputSignal] && ![dict exists $inside [$load getInst]]} {
-              set loads_inside 0
-            }
-          }
-        } elseif {[$iterm isInputSignal]} {
-          foreach driver [$net getITerms] {
-            if {[$driver isOutputSignal] && [dict exists $inside [$driver getInst]]} {
-              set fed_inside 1
-            }
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal] && [dict exists $inside [$driver getInst]]} {
+            dict set inside $candidate 1
+            incr added
+            break
           }
         }
-      }
-      if {$loads_inside && $fed_inside} {
-        dict set inside $candidate 1
-        incr added
+        if {[dict exists $inside $candidate]} {
+          break
+        }
       }
     }
     if {$added == 0} {

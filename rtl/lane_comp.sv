@@ -3,11 +3,11 @@
 module lane_comp (
   input  logic        clk,
   input  logic        scan_en,
-  input  logic [22:15] valid,
+  input  logic [22:16] valid,
 
   // Sample from the z pass
-  input  logic [23:0] z_s15,
-  input  logic        z_valid_s15,
+  input  logic [23:0] z_s16,
+  input  logic        z_valid_s16,
   input  logic        first_s20,
 
   // Accumulator read and write
@@ -18,14 +18,16 @@ module lane_comp (
   logic transport_clk;
   logic composite_clk;
 
-  logic [23:0] sample [16:20];
-  logic        sample_valid [16:20];
+  logic [23:0] sample [17:20];
+  logic        sample_valid [17:20];
   logic [23:0] sample_s21;
   logic [1:0][13:0] triple_s21;
   logic        sample_valid_s21;
-  logic [1:0]  first_copy;
+  logic [5:0]  first_copy;
   logic [11:0] old_c;
   logic [11:0] old_a;
+  logic [1:0][5:0] old_a_low;
+  logic [1:0][5:0] old_a_high;
   logic [1:0][11:0] old_s22;
   logic [1:0][11:0] sample_s22;
   logic [1:0][17:0] product_low_s22;
@@ -55,14 +57,14 @@ module lane_comp (
   endfunction
 
   // Gate the stage groups
-  clock_gate u_transport_gate (.clk(clk), .enable(|valid[19:15]), .test_enable(scan_en), .gated_clk(transport_clk));
+  clock_gate u_transport_gate (.clk(clk), .enable(|valid[19:16]), .test_enable(scan_en), .gated_clk(transport_clk));
   clock_gate u_composite_gate (.clk(clk), .enable(|valid[22:20]), .test_enable(scan_en), .gated_clk(composite_clk));
 
   // Carry the sample to the accumulators
   always_ff @(posedge transport_clk) begin
-    sample[16] <= z_s15;
-    sample_valid[16] <= z_valid_s15;
-    for (int k = 17; k <= 20; k++) begin
+    sample[17] <= z_s16;
+    sample_valid[17] <= z_valid_s16;
+    for (int k = 18; k <= 20; k++) begin
       sample[k] <= sample[k-1];
       sample_valid[k] <= sample_valid[k-1];
     end
@@ -74,18 +76,23 @@ module lane_comp (
     triple_s21[0] <= {2'd0, sample[20][23:12]} + {1'b0, sample[20][23:12], 1'b0};
     triple_s21[1] <= {2'd0, sample[20][11:0]} + {1'b0, sample[20][11:0], 1'b0};
     sample_valid_s21 <= sample_valid[20];
-    first_copy <= {2{first_s20}};
+    first_copy <= {6{first_s20}};
   end
 
   // Start from zero at the first composited slice
+  // Each multiplier half takes its own copy of the flag, which keeps every copy within the fanout limit.
   assign old_c = first_copy[0] ? '0 : accum_s21[23:12];
   assign old_a = first_copy[1] ? '0 : accum_s21[11:0];
+  for (genvar c = 0; c < 2; c++) begin : g_operand
+    assign old_a_low[c] = first_copy[2+2*c] ? '0 : accum_s21[5:0];
+    assign old_a_high[c] = first_copy[3+2*c] ? '0 : accum_s21[11:6];
+  end
 
   // Multiply by the old opacity in two halves
   always_ff @(posedge composite_clk) begin
     for (int c = 0; c < 2; c++) begin
-      product_low_s22[c] <= partial(sample_s21[12*(1-c) +: 12], triple_s21[c], old_a[5:0]);
-      product_high_s22[c] <= partial(sample_s21[12*(1-c) +: 12], triple_s21[c], old_a[11:6]);
+      product_low_s22[c] <= partial(sample_s21[12*(1-c) +: 12], triple_s21[c], old_a_low[c]);
+      product_high_s22[c] <= partial(sample_s21[12*(1-c) +: 12], triple_s21[c], old_a_high[c]);
       sample_s22[c] <= sample_s21[12*(1-c) +: 12];
     end
     old_s22[0] <= old_c;

@@ -9,7 +9,7 @@ module lane_conv #(
 ) (
   input  logic            clk,
   input  logic            scan_en,
-  input  logic [14:0]     valid,
+  input  logic [15:0]     valid,
 
   // Lane split and links
   input  logic [15:0]     datum_s0,
@@ -35,11 +35,11 @@ module lane_conv #(
   output logic [24:0]     y_entry_s10,
 
   // Slice memories and z pass
-  input  logic [24:0]     previous_entry_s11,
-  input  logic [24:0]     older_entry_s11,
+  input  logic [24:0]     previous_entry_s12,
+  input  logic [24:0]     older_entry_s12,
   input  logic [1:0][44:0] z_tap_copy,
-  output logic [23:0]     z_s15,
-  output logic            z_valid_s15
+  output logic [23:0]     z_s16,
+  output logic            z_valid_s16
 );
 
   logic hold_clk;
@@ -76,13 +76,14 @@ module lane_conv #(
   logic        y_ok_s8;
   logic [24:0] y_entry_s11;
   logic [24:0] next_entry_s12;
-  logic [24:0] previous_entry_s12;
-  logic [24:0] older_entry_s12;
+  logic [24:0] next_entry_s13;
+  logic [24:0] previous_entry_s13;
+  logic [24:0] older_entry_s13;
 
-  logic [1:0][2:0][20:0] z_product_s13;
-  logic [1:0][22:0] z_sum_s14;
-  logic        z_ok_s13;
+  logic [1:0][2:0][20:0] z_product_s14;
+  logic [1:0][22:0] z_sum_s15;
   logic        z_ok_s14;
+  logic        z_ok_s15;
 
   // Multiply by a recoded tap as a sum of five signed terms
   function automatic logic [20:0] weigh(input logic [11:0] value, input logic [14:0] digits);
@@ -112,7 +113,7 @@ module lane_conv #(
   clock_gate u_x_gate (.clk(clk), .enable(|valid[4:1]), .test_enable(scan_en), .gated_clk(x_clk));
   clock_gate u_line_gate (.clk(clk), .enable(valid[5]), .test_enable(scan_en), .gated_clk(line_clk));
   clock_gate u_y_gate (.clk(clk), .enable(|valid[11:6]), .test_enable(scan_en), .gated_clk(y_clk));
-  clock_gate u_z_gate (.clk(clk), .enable(|valid[14:12]), .test_enable(scan_en), .gated_clk(z_clk));
+  clock_gate u_z_gate (.clk(clk), .enable(|valid[15:12]), .test_enable(scan_en), .gated_clk(z_clk));
 
   // Hold the last beats for the neighbors
   always_ff @(posedge hold_clk) begin
@@ -202,32 +203,39 @@ module lane_conv #(
     y_entry_s10 <= y_entry_s9;
     y_entry_s11 <= y_entry_s10;
     next_entry_s12 <= y_entry_s11;
-    previous_entry_s12 <= previous_entry_s11;
-    older_entry_s12 <= older_entry_s11;
+  end
+
+  // Register the three slices in the lane
+  // The older slices come from the tier registers west of the lanes, so stage 12
+  // carries them here and the z pass runs in stages 13 to 15.
+  always_ff @(posedge z_clk) begin
+    next_entry_s13 <= next_entry_s12;
+    previous_entry_s13 <= previous_entry_s12;
+    older_entry_s13 <= older_entry_s12;
   end
 
   // Multiply by the z taps
   always_ff @(posedge z_clk) begin
     for (int c = 0; c < 2; c++) begin
-      z_product_s13[c][0] <= weigh(older_entry_s12[12*(1-c) +: 12], z_tap_copy[c][14:0]);
-      z_product_s13[c][1] <= weigh(previous_entry_s12[12*(1-c) +: 12], z_tap_copy[c][29:15]);
-      z_product_s13[c][2] <= weigh(next_entry_s12[12*(1-c) +: 12], z_tap_copy[c][44:30]);
+      z_product_s14[c][0] <= weigh(older_entry_s13[12*(1-c) +: 12], z_tap_copy[c][14:0]);
+      z_product_s14[c][1] <= weigh(previous_entry_s13[12*(1-c) +: 12], z_tap_copy[c][29:15]);
+      z_product_s14[c][2] <= weigh(next_entry_s13[12*(1-c) +: 12], z_tap_copy[c][44:30]);
     end
-    z_ok_s13 <= previous_entry_s12[24];
+    z_ok_s14 <= previous_entry_s13[24];
   end
 
   // Sum the z products
   always_ff @(posedge z_clk) begin
     for (int c = 0; c < 2; c++) begin
-      z_sum_s14[c] <= 23'(z_product_s13[c][0]) + 23'(z_product_s13[c][1]) + 23'(z_product_s13[c][2]);
+      z_sum_s15[c] <= 23'(z_product_s14[c][0]) + 23'(z_product_s14[c][1]) + 23'(z_product_s14[c][2]);
     end
-    z_ok_s14 <= z_ok_s13;
+    z_ok_s15 <= z_ok_s14;
   end
 
   // Round the z result
   always_ff @(posedge z_clk) begin
-    z_s15 <= {round8(z_sum_s14[0]), round8(z_sum_s14[1])};
-    z_valid_s15 <= z_ok_s14;
+    z_s16 <= {round8(z_sum_s15[0]), round8(z_sum_s15[1])};
+    z_valid_s16 <= z_ok_s15;
   end
 
 endmodule

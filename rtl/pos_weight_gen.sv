@@ -80,7 +80,7 @@ module pos_weight_gen #(
   logic [LANES-1:0] x_ok_current_s1;
   logic [LANES-1:0] x_ok_previous_s1;
   logic [4:0]  y_index_s [1:5];
-  logic [4:0]  z_index_s [1:11];
+  logic [4:0]  z_index_s [1:12];
 
   // Round an offset to a clamped table index
   function automatic logic [4:0] table_entry(input logic [31:0] biased);
@@ -232,7 +232,7 @@ module pos_weight_gen #(
     for (int k = 2; k <= 5; k++) begin
       y_index_s[k] <= y_index_s[k-1];
     end
-    for (int k = 2; k <= 11; k++) begin
+    for (int k = 2; k <= 12; k++) begin
       z_index_s[k] <= z_index_s[k-1];
     end
   end
@@ -243,7 +243,7 @@ module pos_weight_gen #(
       for (int c = 0; c < 2; c++) begin
         x_tap_copy[j][c] <= recode_entry(x_table[x_index_previous_s1[j]]);
         y_tap_copy[j][c] <= recode_entry(y_table[y_index_s[5]]);
-        z_tap_copy[j][c] <= recode_entry(z_table[z_index_s[11]]);
+        z_tap_copy[j][c] <= recode_entry(z_table[z_index_s[12]]);
       end
     end
     x_ok_s2 <= x_ok_previous_s1;

@@ -124,15 +124,18 @@ module saltpan_vrc #(
   logic [LANES-1:0][24:0] y_entry_s9;
   logic [LANES-1:0][24:0] y_entry_s10;
   logic [LANES-1:0][24:0] y_entry_write;
-  logic [LANES-1:0][24:0] previous_entry_s11;
-  logic [LANES-1:0][24:0] older_entry_s11;
-  logic [LANES-1:0][23:0] z_s15;
-  logic [LANES-1:0]       z_valid_s15;
+  logic [LANES-1:0][24:0] previous_entry_s12;
+  logic [LANES-1:0][24:0] older_entry_s12;
+  logic [LANES-1:0][23:0] z_s16;
+  logic [LANES-1:0]       z_valid_s16;
   logic [LANES-1:0][23:0] accum_s21;
   logic [LANES-1:0][23:0] accum_s23;
 
   // Memories
-  logic [3:0][25*BANK_LANES-1:0] slice_write_entries;
+  logic [1:0][25*BANK_LANES-1:0] tier_write_entries;
+  logic [3:0]                    slice_read_request_s11;
+  logic [3:0][25*BANK_LANES-1:0] slice_read_previous_s11;
+  logic [3:0][25*BANK_LANES-1:0] slice_read_older_s11;
   logic [3:0][25*BANK_LANES-1:0] slice_previous_entries;
   logic [3:0][25*BANK_LANES-1:0] slice_older_entries;
   logic [HALVES-1:0][25*BANK_LANES-1:0] previous_bus;
@@ -326,13 +329,13 @@ module saltpan_vrc #(
     end
 
     // Pick the slice entries of the lane
-    assign previous_entry_s11[j] = previous_bus[j / BANK_LANES][25*(j % BANK_LANES) +: 25];
-    assign older_entry_s11[j] = older_bus[j / BANK_LANES][25*(j % BANK_LANES) +: 25];
+    assign previous_entry_s12[j] = previous_bus[j / BANK_LANES][25*(j % BANK_LANES) +: 25];
+    assign older_entry_s12[j] = older_bus[j / BANK_LANES][25*(j % BANK_LANES) +: 25];
 
     lane_conv #(.LANES(LANES), .LANE(j)) u_lane_conv (
       .clk                (clk),
       .scan_en            (scan_en),
-      .valid              (valid[14:0]),
+      .valid              (valid[15:0]),
       .datum_s0           (data_s0[16*j +: 16]),
       .current_s1         (current_s1[j]),
       .center_s1          (center_s1[j]),
@@ -350,11 +353,11 @@ module saltpan_vrc #(
       .yz_ok_copy         (yz_ok_copy[j]),
       .y_entry_s9         (y_entry_s9[j]),
       .y_entry_s10        (y_entry_s10[j]),
-      .previous_entry_s11 (previous_entry_s11[j]),
-      .older_entry_s11    (older_entry_s11[j]),
+      .previous_entry_s12 (previous_entry_s12[j]),
+      .older_entry_s12    (older_entry_s12[j]),
       .z_tap_copy         (z_tap_copy[j]),
-      .z_s15              (z_s15[j]),
-      .z_valid_s15        (z_valid_s15[j])
+      .z_s16              (z_s16[j]),
+      .z_valid_s16        (z_valid_s16[j])
     );
 
     // Pick the accumulator of the lane
@@ -367,9 +370,9 @@ module saltpan_vrc #(
     lane_comp u_lane_comp (
       .clk         (clk),
       .scan_en     (scan_en),
-      .valid       (valid[22:15]),
-      .z_s15       (z_s15[j]),
-      .z_valid_s15 (z_valid_s15[j]),
+      .valid       (valid[22:16]),
+      .z_s16       (z_s16[j]),
+      .z_valid_s16 (z_valid_s16[j]),
       .first_s20   (first_s20),
       .accum_s21   (accum_s21[j]),
       .accum_s23   (accum_s23[j])
@@ -381,10 +384,30 @@ module saltpan_vrc #(
   // stage 10 (LANES = 8) and from stage 10 where it is at stage 11.
   assign y_entry_write = (LANES == 8) ? y_entry_s9 : y_entry_s10;
 
-  for (genvar b = 0; b < 4; b++) begin : g_slice
-    assign slice_write_entries[b] = y_entry_write[(b % HALVES) * BANK_LANES +: BANK_LANES];
+  // Channels 0 and 1 form the north tier and 2 and 3 the south one, each with its west
+  // channel first. A tier takes one write word and returns one pair of read words, so
+  // at LANES = 8 a tier holds one lane half.
+  for (genvar t = 0; t < 2; t++) begin : g_tier_write
+    assign tier_write_entries[t] = y_entry_write[(t % HALVES) * BANK_LANES +: BANK_LANES];
+  end
 
-    slice_channel #(.LANES(LANES)) u_slice_channel (
+  for (genvar b = 0; b < 4; b++) begin : g_slice
+    logic                          west_request_s11;
+    logic [25*BANK_LANES-1:0]      west_previous_s11;
+    logic [25*BANK_LANES-1:0]      west_older_s11;
+
+    // Pass the west channel's read words to the east channel
+    if (b % 2 == 1) begin : g_east
+      assign west_request_s11 = slice_read_request_s11[b-1];
+      assign west_previous_s11 = slice_read_previous_s11[b-1];
+      assign west_older_s11 = slice_read_older_s11[b-1];
+    end else begin : g_west
+      assign west_request_s11 = 1'b0;
+      assign west_previous_s11 = '0;
+      assign west_older_s11 = '0;
+    end
+
+    slice_channel #(.LANES(LANES), .MERGE(b % 2 == 1)) u_slice_channel (
       .clk                  (clk),
       .core_rst_n           (core_rst_n),
       .scan_en              (scan_en),
@@ -392,19 +415,25 @@ module saltpan_vrc #(
       .address_s8           (slice_address_s8),
       .parity_s8            (slice_parity_s8),
       .half_s8              (slice_half_s8),
-      .write_entries        (slice_write_entries[b]),
-      .previous_entries_s11 (slice_previous_entries[b]),
-      .older_entries_s11    (slice_older_entries[b])
+      .write_entries        (tier_write_entries[b / 2]),
+      .read_request_s11     (slice_read_request_s11[b]),
+      .read_previous_s11    (slice_read_previous_s11[b]),
+      .read_older_s11       (slice_read_older_s11[b]),
+      .west_request_s11     (west_request_s11),
+      .west_previous_s11    (west_previous_s11),
+      .west_older_s11       (west_older_s11),
+      .previous_entries_s12 (slice_previous_entries[b]),
+      .older_entries_s12    (slice_older_entries[b])
     );
   end
 
-  // Merge the slice channels
+  // Merge the slice tiers
   always_comb begin
     previous_bus = '0;
     older_bus = '0;
-    for (int b = 0; b < 4; b++) begin
-      previous_bus[b % HALVES] = previous_bus[b % HALVES] | slice_previous_entries[b];
-      older_bus[b % HALVES] = older_bus[b % HALVES] | slice_older_entries[b];
+    for (int t = 0; t < 2; t++) begin
+      previous_bus[t % HALVES] = previous_bus[t % HALVES] | slice_previous_entries[2*t+1];
+      older_bus[t % HALVES] = older_bus[t % HALVES] | slice_older_entries[2*t+1];
     end
   end
 

@@ -2,6 +2,7 @@
 
 module slice_channel #(
   parameter int LANES = 4,
+  parameter bit MERGE = 1'b0,
   localparam int BANK_LANES = (LANES == 8) ? 4 : LANES,
   localparam int ENTRY_BITS = 25 * BANK_LANES
 ) (
@@ -18,9 +19,19 @@ module slice_channel #(
   // y results of the position, at stage 9 for LANES = 8 and stage 10 otherwise
   input  logic [ENTRY_BITS-1:0] write_entries,
 
-  // Slices s-1 and s-2 of the position
-  output logic [ENTRY_BITS-1:0] previous_entries_s11,
-  output logic [ENTRY_BITS-1:0] older_entries_s11
+  // Registered read words of the channel, towards the east channel of the tier
+  output logic          read_request_s11,
+  output logic [ENTRY_BITS-1:0] read_previous_s11,
+  output logic [ENTRY_BITS-1:0] read_older_s11,
+
+  // Registered read words of the west channel, into the east channel
+  input  logic          west_request_s11,
+  input  logic [ENTRY_BITS-1:0] west_previous_s11,
+  input  logic [ENTRY_BITS-1:0] west_older_s11,
+
+  // Slices s-1 and s-2 of the tier's position, from the east channel
+  output logic [ENTRY_BITS-1:0] previous_entries_s12,
+  output logic [ENTRY_BITS-1:0] older_entries_s12
 );
 
   logic          request_s9;
@@ -39,6 +50,8 @@ module slice_channel #(
   logic [ENTRY_BITS-1:0] previous_s11;
   logic [ENTRY_BITS-1:0] older_s11;
   logic [63:0]   other_half_s11;
+  logic          write_enable;
+  logic          write_clk;
 
   logic [1:0]         write;
   logic [7:0]         write_address;
@@ -73,10 +86,19 @@ module slice_channel #(
   end
 
   // Register the write data one stage ahead of the write
-  always_ff @(posedge clk) begin
-    if ((LANES == 8) ? request_s9 : request_s10) begin
-      write_entries_held <= write_entries;
-    end
+  // A clock gate holds the word instead of a load enable, so no feedback mux ties the
+  // register to the shared write data, and its output goes to the memory pins alone.
+  assign write_enable = (LANES == 8) ? request_s9 : request_s10;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_entries_held <= write_entries;
   end
 
   // Pick slices s-1 and s-2 from the pair
@@ -103,8 +125,42 @@ module slice_channel #(
     assign other_half_s11 = '0;
   end
 
-  assign previous_entries_s11 = request_s11 ? previous_s11 : '0;
-  assign older_entries_s11 = request_s11 ? older_s11 : '0;
+  assign read_request_s11 = request_s11;
+  assign read_previous_s11 = previous_s11;
+  assign read_older_s11 = older_s11;
+
+  // Merge the tier in its east channel
+  // The west channel's words arrive from a register over the middle memories and
+  // end in a register here, so the crossing has a whole cycle.
+  if (MERGE) begin : g_merge
+    logic                  tier_request_s12;
+    logic [ENTRY_BITS-1:0] tier_previous_s12;
+    logic [ENTRY_BITS-1:0] tier_older_s12;
+
+    // Register the tier's request
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        tier_request_s12 <= 1'b0;
+      end else begin
+        tier_request_s12 <= west_request_s11 || request_s11;
+      end
+    end
+
+    // Select the active phase of the tier
+    always_ff @(posedge clk) begin
+      if (west_request_s11 || request_s11) begin
+        tier_previous_s12 <= west_request_s11 ? west_previous_s11 : previous_s11;
+        tier_older_s12 <= west_request_s11 ? west_older_s11 : older_s11;
+      end
+    end
+
+    // Zero the words of a position that no channel of the tier read
+    assign previous_entries_s12 = tier_request_s12 ? tier_previous_s12 : '0;
+    assign older_entries_s12 = tier_request_s12 ? tier_older_s12 : '0;
+  end else begin : g_no_merge
+    assign previous_entries_s12 = '0;
+    assign older_entries_s12 = '0;
+  end
 
   // Write slice s over slice s-2
   always_comb begin

@@ -93,6 +93,16 @@ module stage_control #(
     end
   endfunction
 
+  // Test the slice memory pair of a position
+  // At LANES = 8 each tier holds one lane half, so its two pairs take the two phases.
+  function automatic logic slice_hit(input logic [POSITION_BITS-1:0] q, input int bank);
+    if (LANES == 8) begin
+      slice_hit = q[0] == 1'(bank & 1);
+    end else begin
+      slice_hit = q[1:0] == 2'(bank & 3);
+    end
+  endfunction
+
   function automatic logic [7:0] bank_address(input logic [POSITION_BITS-1:0] q);
     bank_address = 8'(q >> ADDRESS_SHIFT);
   endfunction
@@ -172,7 +182,7 @@ module stage_control #(
   // Request the slice memories
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      slice_request_s8[b] = valid[8] && complete[8] && bank_hit(position[8], b);
+      slice_request_s8[b] = valid[8] && complete[8] && slice_hit(position[8], b);
     end
   end
 
