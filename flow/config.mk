@@ -50,5 +50,32 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.60
 
-# Final report
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
+# Clock tree
+# A buffer tree without inverters, its skew bounded, with slew kept under the
+# typical corner's 60 ps at the register pins.
+export FUNCTIONAL_SDC         ?= $(SDC_FILE)
+export REPORT_CORNERS_TCL      = $(FLOW_DIR)/report_corners.tcl
+export PRE_CTS_TCL             = $(FLOW_DIR)/cts_setup.tcl
+export POST_CTS_TCL            = $(FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING  = 1
+export SETUP_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN       = 10
+export CTS_ARGS                = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
+  -no_inverters -max_skew 30 -max_slew 55
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_report.tcl
+
+# Detailed routing
+# Timing is repaired on the extracted wires before the fillers go in. Fillers only:
+# decap cells placed after routing can break spacing to the wires. The platform
+# adds every Vt's decaps to this list after the design's settings, so it is
+# overridden here.
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/route_repair.tcl
+export SHIFT_SDC        = $(PROJECT_DIR)/constraints/shift.sdc
+override export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+
+# Finishing
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/report_final.tcl

@@ -2,6 +2,7 @@
 
 read_db $::env(LAYOUT_ODB)
 
-# Leave out taps, which hold no logic
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $::env(LAYOUT_VERILOG)
+# Leave out taps and fillers, which hold no logic
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL} $::env(LAYOUT_VERILOG)
 puts "Wrote $::env(LAYOUT_VERILOG)"
