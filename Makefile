@@ -23,7 +23,7 @@ include tools/layout.mk
 include tools/sim.mk
 include mk/checks.mk
 
-.PHONY: ci model function latency lanes xcheck placed-checks
+.PHONY: ci model function latency lanes xcheck placed-checks routed-checks signoff
 
 # Model unit test and vector regeneration
 model:
@@ -49,10 +49,26 @@ PLACED_STAGE := 3_place
 placed-checks: place
 	$(MAKE) check-floorplan
 	$(MAKE) early EARLY_DESIGN=$(LAYOUT_RESULTS)/$(PLACED_STAGE).def
-	$(MAKE) layout-netlist LAYOUT_STAGE=$(PLACED_STAGE)
-	$(MAKE) eqcheck EQ_NETLIST=$(LAYOUT_RESULTS)/$(PLACED_STAGE).v
 	$(MAKE) layout-checks CHECK_STAGE=$(PLACED_STAGE)
 
+# Route in detail, which fails on a router violation, an unrouted net or a
+# negative slack, and prove the final netlist equal to the RTL
+routed-checks: finish
+	$(MAKE) eqcheck EQ_NETLIST=$(LAYOUT_RESULTS)/6_final.v EQ_DIR=build/eq-final
+
 # Everything that runs on each landing
-ci: model function latency xcheck lanes placed-checks
+ci: model function latency xcheck lanes placed-checks routed-checks
 	@echo "ci: all checks passed"
+
+# Sign-off from a clean checkout: layout to GDS, the sign-off command and the
+# project's checks on the final design
+SIGNOFF_OUT := build/signoff/saltpan_vrc
+FINAL_CELLS := build/checks/scan/cells.v tests/models/asap7_cells.v tests/models/asap7_scan_cells.v
+signoff: finish
+	@failed=""; \
+	signoff run signoff/saltpan_vrc.toml -j 4 --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	$(MAKE) layout-checks CHECK_STAGE=6_final CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef || failed="$$failed layout-checks"; \
+	tclsh tests/latency/check_latency.tcl -netlist $(LAYOUT_RESULTS)/6_final.v $(addprefix -cells ,$(FINAL_CELLS)) || failed="$$failed latency"; \
+	$(MAKE) xcheck || failed="$$failed xcheck"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff: the command and the project checks passed"

@@ -71,3 +71,9 @@ reason = "scan flops are swapped in and the chains stitched by placement after t
 module = "stage_control"
 text = ["accum_read_address_next[b] = accum_early_next[b] ?"]
 reason = "the early accumulator read exists only at LANES = 8, and the bench runs the delivered LANES = 4"
+
+# Inputs that the slave does not need
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the slave answers IDLE and BUSY alike and NONSEQ and SEQ alike, so only htrans[1] matters; no register field lies above bit 26"

@@ -1,0 +1,104 @@
+Verification
+============
+
+The design is checked against the C model in ``model/``, which follows the
+formulas of ``doc/specification.rst`` bit for bit. The model writes the
+vector cases in ``tests/cases/``, and the self-checking testbench in ``tb/``
+programs the block over AHB, streams the voxels, and compares every pixel
+beat with the model's rays. The bench was written from the specification
+alone.
+
+Bench runs
+----------
+
+The sign-off command runs the bench in Verilator, and
+``make bench-sim`` runs the same twelve runs in the simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it shows
+   * - ``+test=workload``
+     - Three back-to-back level-0 sections with the streams never stalled.
+       Prints ``FIGURE slice_cycles`` and ``FIGURE lanes``, and gives the
+       activity for power
+   * - ``+test=level0`` to ``+test=level3``
+     - Each resolution level, with phases at both ends of the tables and a
+       19-slice section
+   * - ``+test=perspective``
+     - Diverging rays that leave the tables' range and stop accumulating
+   * - ``+test=saturate``
+     - Every rounding and saturation path of the three passes and the
+       compositor
+   * - ``+test=stalls`` with ``gaps`` and ``mixed``
+     - Random voxel gaps and pixel stalls, and a level-0 readout followed by
+       short level-3 sections
+   * - ``+test=ahb``
+     - IDLE, back-to-back and every ERROR case, read-back, the commit rules,
+       shadow writes while a set is pending, table writes during a section
+   * - ``+test=reset_core``, ``+test=reset_fabric``
+     - Each reset alone in mid-traffic with short, long and edge-adjacent
+       pulses, and an access in the first cycle after each reset ends
+
+Project checks
+--------------
+
+These measure what the sign-off command does not. Each was seen to fail on
+a faulty input, and ``make checks-selftest`` repeats the layout ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - Faulty input that failed it
+   * - Latency of 23 cycles at every level with random gaps
+     - ``make latency``
+     - An expected latency of 22, and a log with one write moved by a cycle
+   * - No unknown control output after reset, four states
+     - ``make xcheck``
+     - A run that skips the resets
+   * - LANES = 2 and 8 against the model
+     - ``make lanes``
+     - A bench built for four lanes against a two-lane design
+   * - Floorplan, keep-out, pins, macros, scan chains
+     - ``make check-floorplan``
+     - A DEF with one accumulator memory moved 5 um
+   * - Datapath register fanout of at most 24
+     - ``make check-fanout``
+     - 30 extra loads on one register
+   * - Arithmetic stages within 133 ps
+     - ``make check-stage-balance``
+     - One lane's sum registers moved to the far corner
+   * - SLVT at most 35% of cells
+     - ``make check-vt``
+     - Every LVT cell swapped for SLVT
+   * - Scan shift through all 16 chains
+     - ``make check-scan``
+     - A chain cut at one scan input, and one scan enable tied low
+
+Mutants
+-------
+
+The sign-off command draws 30 mutants over all modules and 20 more in
+control logic. Two early survivors showed gaps in the bench and were
+answered with better tests: a depth with bit 4 set (the 19-slice section of
+``level3``) and shadow writes while a set is pending (the ``ahb`` run). Two
+survivors remain, and neither can change an output:
+
+- The inverted select of the reset synchronizer's test bypass, stuck at 1 at
+  its second AND input, gives ``(rst_n & test_mode) | second_stage``. The
+  second stage is cleared asynchronously whenever ``rst_n`` is low, so the
+  output equals ``test_mode ? rst_n : second_stage`` at every input.
+- Inverting the slice parity swaps the two memories of every slice pair for
+  both reads and writes. The first two slices of a section are never
+  composited, so the pixels are the same.
+
+Coverage
+--------
+
+All bench runs together reach 100% of the RTL's lines and every branch but
+one. The arm of the early accumulator read exists only at LANES = 8, which
+the bench cannot select, and is excluded in ``signoff/saltpan_vrc.toml``
+with that reason. The lane-count check runs it at LANES = 8.
