@@ -26,6 +26,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Start again from the netlist when its content changes
 $(eval $(call content_stamp,layout_netlist,$(LAYOUT_NETLIST) $(LAYOUT_SDC)))
+$(STAMP_DIR)/layout_netlist.sha: $(NETLIST)
 
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(STAMP_DIR)/layout_netlist.sha
 	mkdir -p $(@D)
