@@ -49,6 +49,7 @@ PLACED_STAGE := 3_place
 placed-checks: place
 	$(MAKE) check-floorplan
 	$(MAKE) early EARLY_DESIGN=$(LAYOUT_RESULTS)/$(PLACED_STAGE).def
+	$(MAKE) layout-netlist LAYOUT_STAGE=$(PLACED_STAGE)
 	$(MAKE) layout-checks CHECK_STAGE=$(PLACED_STAGE)
 
 # Route in detail, which fails on a router violation, an unrouted net or a
