@@ -454,6 +454,9 @@ M7 shapes. With W = 1.5 H and a keep-out of (H/5)^2 the core satisfies
    * - Die, with 3.24 um and 2.16 um margins
      - 265.68 x 177.12 um
 
+The outline is frozen with the RTL at a die of 265.68 x 177.12 um
+(47,057 um2) and a core of 259.2 x 172.8 um.
+
 The two stacked slice tiers take 2 x 84.0 um of the 172.8 um, which leaves
 4.8 um between them. A tier is 92.8 um wide: four memories of 16.72 um and
 two pin channels of 12.96 um.

@@ -46,3 +46,21 @@ instance count adds taps and the twelve SRAMs.
      - not routed
      - 76,166
      - 10,460 synthesized
+   * - ``004-tier-merge-and-routing``
+     - detailed routing
+     - +0.6
+     - 0
+     - +22.0 at SS, +6.6 at FF
+     - 0 on every layer
+     - 0 router violations
+     - 84,359
+     - 12,628
+   * - ``005-first-signoff``
+     - whole sign-off run
+     - +1.7 (sign-off)
+     - 0
+     - +6.6 at FF, both modes
+     - 0
+     - 0 judged markers
+     - 84,359
+     - 12,628
