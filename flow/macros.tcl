@@ -26,6 +26,12 @@ foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
     $keepout_lx $keepout_ly $core_ux $core_uy
 }
 
+# Leave the row under the keep-out empty
+# The keep-out's south edge lies on a VSS follow-pin rail, which the grid cuts
+# there, so cells in that row would draw their ground current along their own
+# M1 pins from the west end of the keep-out.
+odb::dbBlockage_create $block $keepout_lx [expr {$keepout_ly - $row_height}] $core_ux $keepout_ly
+
 # Find the memories by master and name
 set slice_memories {}
 set accum_memories {}

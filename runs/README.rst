@@ -64,3 +64,12 @@ instance count adds taps and the twelve SRAMs.
      - 0 judged markers
      - 84,359
      - 12,628
+   * - ``006-row-under-keep-out``
+     - detailed routing, power and drop
+     - +1.1 (flow)
+     - 0
+     - +8.1 at FF, both modes
+     - 0
+     - 0 router violations
+     - not counted
+     - not counted

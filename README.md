@@ -18,11 +18,14 @@ corner keep-out at the east, and the convolver lanes between them.
 
 The design is not signed off. The last whole run of the `signoff` command
 (run `005-first-signoff`) gave SIGNOFF FAIL, with 26 checks passed and
-three failed. One of the three (unread inputs) has been answered and passed
-alone since, and the two still open are listed in `signoff/pending`: the
-static drop on VSS (3.15% against 3%) and the record of figures. RTL freeze
-is declared below. The figures come from the routed database of run `004`
-and the whole sign-off run `005`, on the RTL of commit `b87884c`.
+three failed. Two of the three have been answered since and passed when
+run alone: the unread AHB inputs are listed with their reason, and an empty
+row under the keep-out brought the VSS drop from 3.15% to 1.13% (run
+`006-row-under-keep-out`). The record of figures stays open in
+`signoff/pending`, and the whole run has not been repeated. RTL freeze is
+declared below. The figures come from the routed database of run `004` and
+the whole sign-off run `005`, on the RTL of commit `b87884c`, except where
+run `006` is named.
 
 | Target (requirements) | Required | Measured | Run |
 |---|---|---|---|
@@ -34,7 +37,7 @@ and the whole sign-off run `005`, on the RTL of commit `b87884c`.
 | Outline | 1.5:1 at 64% starting use | die 265.68 x 177.12 um, core 259.2 x 172.8 um | `003` |
 | Keep-out | square, side one fifth of the height, north-east | 34.56 um at the core corner, no cells, M1 to M7 blocked | `004` |
 | Signal layers | M1 to M7, M8 and M9 power only | no net above M7 | `005` |
-| Static IR drop | within 3% per rail | VDD 1.06%, **VSS 3.15% (open)** | `005` |
+| Static IR drop | within 3% per rail | VDD 1.14%, VSS 1.13% (run `005` had 3.15% on VSS) | `006` |
 | SLVT share | at most 35% of cells | 16.8% of 84,359 cells | `004`, `make check-vt` |
 | Latency | at most 23 cycles, the same at every level | exactly 23 at levels 0 to 3, RTL and final netlist | `make latency` |
 | Fanout of datapath registers | at most 24 sinks | 19 on the routed design | `004`, `make check-fanout` |
