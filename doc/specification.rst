@@ -431,7 +431,8 @@ The outline is 1.5:1 wide. Its core area is the synthesized standard-cell
 area plus the twelve SRAMs (12 x 16.72 x 84.0 = 16,854 um2) over 64%, plus
 the keep-out. The keep-out is a square at the north-east corner of the core
 with a side of one fifth of the core height, holding no cells and no M1 to
-M7 shapes. With W = 1.5 H and a keep-out of (H/5)^2 the core satisfies
+M7 shapes. Its south edge lies on a VSS rail, which the grid cuts where it
+meets the keep-out, so the row under the keep-out is left empty. With W = 1.5 H and a keep-out of (H/5)^2 the core satisfies
 1.46 H^2 = (cell area + SRAM area) / 0.64.
 
 .. list-table:: Outline
