@@ -75,3 +75,9 @@ load_ff = 5.0
 figure = "slice_throughput_ratio"
 value = "bench_slice_cycles * bench_lanes / 4096"
 max = 1.0
+
+# Outline fixed at RTL freeze: 265.68 x 177.12 um die, 1.5:1, from 64% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 47056.0
+max = 47058.0
