@@ -22,17 +22,18 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
 include mk/checks.mk
+include mk/handoff.mk
 
-.PHONY: ci model function latency lanes xcheck placed-checks routed-checks signoff
+.PHONY: ci model function latency lanes xcheck placed-checks routed-checks signoff handoff stage-report
 
 # Model unit test and vector regeneration
 model:
 	$(MAKE) -C model test cases
 
-# Lock, design, bench and mutants through the sign-off command
+# Lock, design, bench, mutants and coverage through the sign-off command
 function:
 	signoff lock
-	signoff run signoff/saltpan_vrc.toml --only lock,design,bench,mutants -j 8 --out build/signoff-function
+	signoff run signoff/saltpan_vrc.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff-function
 
 # Project checks on the RTL
 latency:
@@ -55,6 +56,7 @@ placed-checks: place
 # Route in detail, which fails on a router violation, an unrouted net or a
 # negative slack, and prove the final netlist equal to the RTL
 routed-checks: finish
+	$(MAKE) check-floorplan-final
 	$(MAKE) eqcheck EQ_NETLIST=$(LAYOUT_RESULTS)/6_final.v EQ_DIR=build/eq-final
 
 # Everything that runs on each landing
@@ -67,7 +69,8 @@ SIGNOFF_OUT := build/signoff/saltpan_vrc
 FINAL_CELLS := build/checks/scan/cells.v tests/models/asap7_cells.v tests/models/asap7_scan_cells.v
 signoff: finish
 	@failed=""; \
-	signoff run signoff/saltpan_vrc.toml -j 4 --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	signoff run signoff/saltpan_vrc.toml -j 4 --record --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	$(MAKE) check-floorplan-final || failed="$$failed floorplan"; \
 	$(MAKE) layout-checks CHECK_STAGE=6_final CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef || failed="$$failed layout-checks"; \
 	tclsh tests/latency/check_latency.tcl -netlist $(LAYOUT_RESULTS)/6_final.v $(addprefix -cells ,$(FINAL_CELLS)) || failed="$$failed latency"; \
 	$(MAKE) xcheck || failed="$$failed xcheck"; \

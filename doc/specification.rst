@@ -429,34 +429,53 @@ Floorplan and clocking
 
 The outline is 1.5:1 wide. Its core area is the synthesized standard-cell
 area plus the twelve SRAMs (12 x 16.72 x 84.0 = 16,854 um2) over 64%, plus
-the keep-out. The keep-out is a square at the north-east corner of the core
-with a side of one fifth of the core height, holding no cells and no M1 to
-M7 shapes. Its south edge lies on a VSS rail, which the grid cuts where it
-meets the keep-out, so the row under the keep-out is left empty. With W = 1.5 H and a keep-out of (H/5)^2 the core satisfies
-1.46 H^2 = (cell area + SRAM area) / 0.64.
+the part of the keep-out that lies over the core. The keep-out is a square
+at the north-east corner of the die, the block's boundary in its LEF, with a
+side of one fifth of the die height, measured from the die's corner. It
+holds no cells, no pins and no M1 to M7 shapes, its margins outside the core
+included, so that the chip can place its process and thermal monitor there.
+Only the M8 and M9 mesh crosses it. With a die of H + 4.32 um by W + 6.48 um
+and W = 1.5 H, the core satisfies
+1.5 H^2 = (cell area + SRAM area) / 0.64 + (s - 3.24)(s - 2.16), where
+s = (H + 4.32) / 5 is the keep-out side.
 
 .. list-table:: Outline
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - Synthesized standard-cell area
-     - 10,460 um2
+   * - Synthesized standard-cell area of the frozen RTL
+     - 10,569 um2
    * - Cells and SRAMs over 64%
-     - 42,678 um2
+     - 42,848 um2
    * - Core height from the rule
-     - 171.0 um
+     - 171.1 um
    * - Core height, rounded up to 2.16 um (rows and M4 tracks)
      - 172.8 um
    * - Core width
      - 259.2 um
-   * - Keep-out side
-     - 34.56 um
    * - Die, with 3.24 um and 2.16 um margins
      - 265.68 x 177.12 um
+   * - Keep-out side, a fifth of 177.12 um (656 sites)
+     - 35.424 um
+   * - Keep-out, from the die corner
+     - (230.256, 141.696) to (265.68, 177.12) um
+   * - Keep-out over the core
+     - 32.184 x 33.264 um = 1,070.6 um2
+   * - Core less the keep-out
+     - 43,719.2 um2
+   * - Starting utilization over the core less the keep-out
+     - 62.7%
 
 The outline is frozen with the RTL at a die of 265.68 x 177.12 um
 (47,057 um2) and a core of 259.2 x 172.8 um.
+
+The keep-out's south edge at y = 141.696 um falls 0.216 um into the row
+from 141.48 to 141.75 um, between that row's VSS rail (141.48 um), which
+stays whole, and its VDD rail (141.75 um), which lies inside the keep-out.
+The keep-out covers the row's top 0.054 um, so that row holds no cell east
+of x = 230.256 um and no cell draws current from a rail that the keep-out
+cuts. No row is left empty beside it.
 
 The two stacked slice tiers take 2 x 84.0 um of the 172.8 um, which leaves
 4.8 um between them. A tier is 92.8 um wide: four memories of 16.72 um and

@@ -12,25 +12,24 @@ set core_height [expr {$core_uy - $core_ly}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
-# Size the keep-out at a fifth of the core height, on whole rows
-set keepout_side [expr {int(ceil($core_height / 5.0 / $row_height)) * $row_height}]
-set keepout_lx [expr {$core_ux - $keepout_side}]
-set keepout_ly [expr {$core_uy - $keepout_side}]
+# Size the keep-out at a fifth of the die height, from the die's north-east corner
+# The side is rounded up to whole sites. Its south edge then falls inside a row,
+# clear of both of that row's rails, so no follow-pin rail ends on the edge.
+set die [$block getDieArea]
+set die_ux [$die xMax]
+set die_uy [$die yMax]
+set keepout_side [expr {int(ceil([$die dy] / 5.0 / $site_width)) * $site_width}]
+set keepout_lx [expr {$die_ux - $keepout_side}]
+set keepout_ly [expr {$die_uy - $keepout_side}]
 puts [format "Keep-out: %.3f um square at (%.3f %.3f)" [expr {double($keepout_side) / $dbu}] \
   [expr {double($keepout_lx) / $dbu}] [expr {double($keepout_ly) / $dbu}]]
 
-# Block cells and M1 to M7 in the keep-out
-odb::dbBlockage_create $block $keepout_lx $keepout_ly $core_ux $core_uy
+# Block cells and M1 to M7 over the whole square, margins included
+odb::dbBlockage_create $block $keepout_lx $keepout_ly $die_ux $die_uy
 foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [$tech findLayer $layer_name] \
-    $keepout_lx $keepout_ly $core_ux $core_uy
+    $keepout_lx $keepout_ly $die_ux $die_uy
 }
-
-# Leave the row under the keep-out empty
-# The keep-out's south edge lies on a VSS follow-pin rail, which the grid cuts
-# there, so cells in that row would draw their ground current along their own
-# M1 pins from the west end of the keep-out.
-odb::dbBlockage_create $block $keepout_lx [expr {$keepout_ly - $row_height}] $core_ux $keepout_ly
 
 # Find the memories by master and name
 set slice_memories {}

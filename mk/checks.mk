@@ -11,7 +11,17 @@ check_layout = FLOW_HOME=$(FLOW_HOME) CHECK_PROJECT=$(CURDIR) CHECK_DESIGN=$(2) 
 	openroad -no_splash -exit $(CURDIR)/scripts/$(1).tcl
 check_scan = FLOW_HOME=$(FLOW_HOME) tclsh $(CURDIR)/tests/scan/check_scan.tcl -netlist $(1) -work $(2)
 
-.PHONY: check-fanout check-stage-balance check-vt check-scan layout-checks coverage checks-selftest
+# Check a DEF against the floorplan and scan targets; the second argument marks a final DEF
+check_floorplan = FLOW_HOME=$(FLOW_HOME) CHECK_DEF=$(1) CHECK_FINAL=$(2) CHECK_CONFIG=$(CURDIR)/flow/config.mk \
+	openroad -no_splash -exit $(CURDIR)/scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan check-floorplan-final check-fanout check-stage-balance check-vt check-scan layout-checks coverage checks-selftest
+
+check-floorplan:
+	$(call check_floorplan,$(LAYOUT_RESULTS)/3_place.def,0)
+
+check-floorplan-final:
+	$(call check_floorplan,$(LAYOUT_WORK)/final.def,1)
 
 check-fanout:
 	$(call check_layout,check_fanout,$(CHECK_DESIGN))
@@ -50,6 +60,7 @@ checks-selftest:
 	$(call bad_input,vt,vt.def) tclsh scripts/make_bad_inputs.tcl
 	$(call bad_input,scan_cut,scan_cut.v) tclsh scripts/make_bad_inputs.tcl
 	$(call bad_input,scan_enable,scan_enable.v) tclsh scripts/make_bad_inputs.tcl
+	$(call bad_input,keepout_margin,keepout_margin.def) openroad -no_splash -exit scripts/make_bad_inputs.tcl
 	@failed=""; \
 	expect_fail() { name=$$1; reason=$$2; shift 2; \
 		if "$$@" > $(BAD_DIR)/$$name.log 2>&1; then \
@@ -69,5 +80,7 @@ checks-selftest:
 		env $(call check_scan,$(BAD_DIR)/scan_cut.v,$(BAD_DIR)/scan); \
 	expect_fail scan_enable 'scan: chain .* FAIL' \
 		env $(call check_scan,$(BAD_DIR)/scan_enable.v,$(BAD_DIR)/scan); \
+	expect_fail keepout_margin 'FAIL  no M1 to M7 shape in the keep-out \([1-9]' \
+		env $(call check_floorplan,$(BAD_DIR)/keepout_margin.def,1); \
 	if [ -n "$$failed" ]; then echo "checks-selftest: FAIL:$$failed"; exit 1; fi; \
 	echo "checks-selftest: PASS"

@@ -68,12 +68,15 @@ puts "  die [microns [$die dx]] x [microns [$die dy]] um, core [microns [$core d
 check {abs($die_ratio - 1.5) < 0.015} [format "die aspect %.3f is 1.5:1" $die_ratio]
 check {abs($core_ratio - 1.5) < 0.015} [format "core aspect %.3f is 1.5:1" $core_ratio]
 
-# Check the keep-out at the north-east corner
+# Check the keep-out at the die's north-east corner
+# The square is a fifth of the die height on a side. A placed DEF must carry the
+# blockages over it; a final DEF holds none, so only its contents are judged there.
 puts "Keep-out"
-set side [expr {int(ceil([$core dy] / 5.0 / $row_height)) * $row_height}]
-set keepout [list [expr {$core_ux - $side}] [expr {$core_uy - $side}] $core_ux $core_uy]
+set final_design [expr {[info exists ::env(CHECK_FINAL)] && $::env(CHECK_FINAL) eq "1"}]
+set side [expr {int(ceil([$die dy] / 5.0))}]
+set keepout [list [expr {[$die xMax] - $side}] [expr {[$die yMax] - $side}] [$die xMax] [$die yMax]]
 lassign $keepout keepout_lx keepout_ly keepout_ux keepout_uy
-puts "  side [microns $side] um, from ([microns $keepout_lx] [microns $keepout_ly])"
+puts "  side [microns $side] um, from ([microns $keepout_lx] [microns $keepout_ly]) to the die corner"
 proc covers {box area} {
   lassign $area lx ly ux uy
   return [expr {[$box xMin] <= $lx && [$box yMin] <= $ly && [$box xMax] >= $ux && [$box yMax] >= $uy}]
@@ -82,22 +85,26 @@ proc overlaps {lx ly ux uy area} {
   lassign $area area_lx area_ly area_ux area_uy
   return [expr {$lx < $area_ux && $ux > $area_lx && $ly < $area_uy && $uy > $area_ly}]
 }
-set placement_blocked 0
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft] && [covers [$blockage getBBox] $keepout]} {
-    set placement_blocked 1
-  }
-}
-check $placement_blocked "a placement blockage covers the keep-out"
-foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
-  set routing_blocked 0
-  foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer_name && [covers $box $keepout]} {
-      set routing_blocked 1
+if {$final_design && [llength [$block getBlockages]] == 0 && [llength [$block getObstructions]] == 0} {
+  puts "  note  final DEF without blockages: placement and routing blockages not judged"
+} else {
+  set placement_blocked 0
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [covers [$blockage getBBox] $keepout]} {
+      set placement_blocked 1
     }
   }
-  check $routing_blocked "a routing blockage on $layer_name covers the keep-out"
+  check $placement_blocked "a placement blockage covers the keep-out"
+  foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
+    set routing_blocked 0
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer_name && [covers $box $keepout]} {
+        set routing_blocked 1
+      }
+    }
+    check $routing_blocked "a routing blockage on $layer_name covers the keep-out"
+  }
 }
 set intruders {}
 foreach inst [$block getInsts] {
@@ -136,6 +143,18 @@ foreach net [$block getNets] {
   }
 }
 check {$shapes == 0} "no M1 to M7 shape in the keep-out ($shapes found)"
+set pins_inside {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set supply_strap [expr {[$bterm getSigType] in {POWER GROUND} && [[$box getTechLayer] getName] in {M8 M9}}]
+      if {!$supply_strap && [overlaps [$box xMin] [$box yMin] [$box xMax] [$box yMax] $keepout]} {
+        lappend pins_inside [$bterm getName]
+      }
+    }
+  }
+}
+check {[llength $pins_inside] == 0} "no pin in the keep-out ([llength $pins_inside] found [lrange $pins_inside 0 2])"
 
 # Check the utilization over the core less the keep-out
 puts "Utilization"
@@ -150,7 +169,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set free_core [expr {double([$core dx]) * [$core dy] - double($side) * $side}]
+set keepout_in_core [expr {double(max(0, $core_ux - $keepout_lx)) * max(0, $core_uy - $keepout_ly)}]
+set free_core [expr {double([$core dx]) * [$core dy] - $keepout_in_core}]
 set utilization [expr {($cell_area + $memory_area) / $free_core}]
 puts [format "  cells %.1f um2, memories %.1f um2, core less keep-out %.1f um2" \
   [expr {$cell_area / $dbu / $dbu}] [expr {$memory_area / $dbu / $dbu}] [expr {$free_core / $dbu / $dbu}]]

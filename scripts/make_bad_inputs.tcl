@@ -97,6 +97,19 @@ switch -- $kind {
     puts "Bad input: the first scan flop's SI pin tied to $tie"
     write_text $output $text
   }
+  keepout_margin {
+    # Draw one VDD shape on M5 in the east margin strip of the keep-out
+    set block [read_design]
+    set die [$block getDieArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set net [$block findNet VDD]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set x [expr {[$die xMax] - 2 * $dbu}]
+    set y [expr {[$die yMax] - 20 * $dbu}]
+    odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M5] $x $y [expr {$x + $dbu}] [expr {$y + 5 * $dbu}] STRIPE
+    puts "Bad input: one M5 VDD shape at ([expr {double($x) / $dbu}] [expr {double($y) / $dbu}]) in the keep-out's east margin"
+    write_def $output
+  }
   default {
     puts "Bad input: unknown kind $kind"
     exit 1
