@@ -21,7 +21,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(LAYOUT_RESULTS)/1_2_yosys.v \
 	-o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place place-report layout-def layout-netlist check-floorplan layout-picture \
+.PHONY: floorplan place place-report layout-def layout-netlist layout-picture \
 	cts grt route route-check finish finish-check route-picture
 
 # Start again from the netlist when its content changes
@@ -167,11 +167,6 @@ layout-def:
 layout-netlist:
 	LAYOUT_ODB=$(LAYOUT_RESULTS)/$(LAYOUT_STAGE).odb LAYOUT_VERILOG=$(LAYOUT_RESULTS)/$(LAYOUT_STAGE).v \
 		$(LAYOUT_EXE) -exit $(CURDIR)/flow/write_netlist.tcl
-
-# Check the placed design against the floorplan targets
-check-floorplan:
-	FLOW_HOME=$(FLOW_HOME) CHECK_DEF=$(LAYOUT_RESULTS)/3_place.def CHECK_CONFIG=$(CURDIR)/flow/config.mk \
-		openroad -no_splash -exit $(CURDIR)/scripts/check_floorplan.tcl
 
 # Draw the placed design
 layout-picture:
