@@ -15,7 +15,7 @@ check_scan = FLOW_HOME=$(FLOW_HOME) tclsh $(CURDIR)/tests/scan/check_scan.tcl -n
 check_floorplan = FLOW_HOME=$(FLOW_HOME) CHECK_DEF=$(1) CHECK_FINAL=$(2) CHECK_CONFIG=$(CURDIR)/flow/config.mk \
 	openroad -no_splash -exit $(CURDIR)/scripts/check_floorplan.tcl
 
-.PHONY: check-floorplan check-floorplan-final check-fanout check-stage-balance check-vt check-scan layout-checks coverage checks-selftest
+.PHONY: check-floorplan check-floorplan-final check-fanout check-stage-balance check-vt check-scan layout-checks worst-paths coverage checks-selftest
 
 check-floorplan:
 	$(call check_floorplan,$(LAYOUT_RESULTS)/3_place.def,0)
@@ -45,6 +45,10 @@ layout-checks:
 	$(call check_scan,$(CHECK_NETLIST),$(CHECK_WORK)/scan) || failed="$$failed scan"; \
 	if [ -n "$$failed" ]; then echo "layout-checks: FAIL:$$failed"; exit 1; fi; \
 	echo "layout-checks: PASS"
+
+# List the worst setup paths at SS by the stages they join
+worst-paths:
+	$(call check_layout,report_worst_paths,$(CHECK_DESIGN))
 
 # Line and branch coverage of the benches through the sign-off command
 coverage:
