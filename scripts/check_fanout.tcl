@@ -154,8 +154,48 @@ if {[llength $over] > 10} {
   }
 }
 
+set summary "Fanout: largest [lindex $rows 0 0] sinks, limit $limit, [llength $over] registers over it"
+
+# Write the distribution and the twenty largest
+# A report is the result itself, so only a missing input fails it.
+if {[info exists ::env(CHECK_REPORT)]} {
+  set bins {{0 0} {1 1} {2 2} {3 4} {5 8} {9 16} {17 24} {25 32} {33 64} {65 1000000}}
+  set counts {}
+  foreach row $rows {
+    foreach bin $bins {
+      lassign $bin low high
+      if {[lindex $row 0] >= $low && [lindex $row 0] <= $high} {
+        dict incr counts $bin
+        break
+      }
+    }
+  }
+  set channel [open $::env(CHECK_REPORT) w]
+  puts $channel "Datapath register fanout: [file tail $design], [llength $rows] registers"
+  puts $channel ""
+  puts $channel [format "%-9s  %9s  %7s" Sinks Registers Share]
+  foreach bin $bins {
+    lassign $bin low high
+    set count [expr {[dict exists $counts $bin] ? [dict get $counts $bin] : 0}]
+    set label [expr {$low == $high ? $low : ($high >= 1000000 ? "$low and up" : "$low to $high")}]
+    puts $channel [format "%-9s  %9d  %6.2f%%" $label $count [expr {100.0 * $count / [llength $rows]}]]
+  }
+  puts $channel ""
+  puts $channel [format "%6s  %-26s  %s" Sinks Master Register]
+  foreach row [lrange $rows 0 19] {
+    lassign $row sinks name master_name
+    puts $channel [format "%6d  %-26s  %s" $sinks $master_name $name]
+  }
+  puts $channel ""
+  puts $channel $summary
+  close $channel
+  puts $summary
+  puts "Fanout: wrote $::env(CHECK_REPORT)"
+  exit 0
+}
+
 # Report the verdict
-puts "Fanout: largest [lindex $rows 0 0] sinks, limit $limit, [llength $over] registers over it"
+puts $summary
 if {[llength $over] > 0} {
   puts "FAIL"
   exit 1

@@ -7,6 +7,10 @@ set spef ""
 if {[info exists ::env(CHECK_SPEF)]} {
   set spef $::env(CHECK_SPEF)
 }
+set report ""
+if {[info exists ::env(CHECK_REPORT)]} {
+  set report $::env(CHECK_REPORT)
+}
 
 proc fail {message} {
   puts "Stages: $message"
@@ -168,7 +172,12 @@ foreach stage $stage_list {
   if {$worst eq "" || abs($worst) > 1e6} {
     fail "stage $stage ($work) has no constrained path"
   }
-  lappend rows [list $stage $work [llength $pins] $worst $start $end]
+  set failing ""
+  if {$report ne ""} {
+    set failing [llength [find_timing_paths -path_delay max -to $pins -slack_max 0 \
+      -group_path_count [llength $pins] -endpoint_path_count 1]]
+  }
+  lappend rows [list $stage $work [llength $pins] $worst $start $end $failing]
 }
 
 # Print the table
@@ -181,9 +190,32 @@ foreach row $rows {
 set slacks [lsort -real [lmap row $rows {lindex $row 3}]]
 set spread [expr {[lindex $slacks end] - [lindex $slacks 0]}]
 
-# Report the verdict
-puts [format "Stages: worst slack %.1f ps, best %.1f ps, spread %.1f ps, limit %.1f ps" \
+set summary [format "Stages: worst slack %.1f ps, best %.1f ps, spread %.1f ps, limit %.1f ps" \
   [lindex $slacks 0] [lindex $slacks end] $spread $spread_limit]
+puts $summary
+
+# Write the table with failing endpoints and each stage's distance from the best
+# A report is the result itself, so only a missing input fails it.
+if {$report ne ""} {
+  set channel [open $report w]
+  puts $channel "Arithmetic stages at SS: [file tail $design], parasitics from [expr {$spef eq "" ? "placement" : [file tail $spef]}]"
+  puts $channel ""
+  puts $channel [format "%5s  %-14s %9s %7s %10s %10s  %s" Stage Work Endpoints Failing "Slack ps" \
+    "Spread ps" "Worst path (start -> end)"]
+  foreach row $rows {
+    lassign $row stage work count worst start end failing
+    puts $channel [format "%5d  %-14s %9d %7d %10.1f %10.1f  %s -> %s" $stage $work $count $failing $worst \
+      [expr {[lindex $slacks end] - $worst}] $start $end]
+  }
+  puts $channel ""
+  puts $channel "Spread is the stage's worst slack below the best stage's."
+  puts $channel "$summary, [expr {$spread > $spread_limit ? "over" : "within"} ] the limit"
+  close $channel
+  puts "Stages: wrote $report"
+  exit 0
+}
+
+# Report the verdict
 if {$spread > $spread_limit} {
   puts "FAIL"
   exit 1
