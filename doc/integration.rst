@@ -1,0 +1,377 @@
+Saltpan-VRC integration
+=======================
+
+Saltpan-VRC reaches you as one hard block, ``saltpan_vrc``, in ASAP7. It
+takes four voxels per ``clk`` cycle from the volume store on its west edge,
+sends finished rays to the warp unit on its east edge, and is programmed
+over an AHB-Lite slave on its south edge. Inside it holds about 84,000
+standard cells and twelve 256 x 128 SRAMs (84,359 cells, 6,281 taps and 12
+SRAMs in run ``005-first-signoff``). This guide gives what you need to place
+the block, connect it, time it and bring it up. The port behaviour and the
+register map are in the Saltpan-VRC interface, the arithmetic in the
+Saltpan-VRC specification.
+
+Every measured figure below names the run that produced it, as listed in
+the table of runs, and every rule value names the document that sets it.
+The block is not signed off yet (see Open items), so a later closure run
+will replace some of these figures.
+
+Outline and keep-out
+--------------------
+
+The block is a rectangle of 1.5:1 with a keep-out square at its north-east
+corner. The keep-out holds no cells, no pins and no M1 to M7 shapes, so that
+you can place the chip's process and thermal monitor there. Only the
+block's M8 and M9 power mesh crosses it. Your monitor and its wiring may use
+M1 to M7 inside the square, and must leave M8 and M9 to the block's mesh.
+
+.. list-table:: Outline (coordinates from the die's south-west corner)
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Source
+   * - Die
+     - 265.68 x 177.12 um, 47,057 um2
+     - run ``003-placement``, frozen with the RTL
+   * - Core
+     - 259.2 x 172.8 um, from (3.24, 2.16) to (262.44, 174.96) um
+     - run ``003-placement``
+   * - Margins between core and die
+     - 3.24 um east and west, 2.16 um north and south
+     - run ``003-placement``
+   * - Keep-out side
+     - 35.424 um, a fifth of the die height (656 sites)
+     - specification, Floorplan and clocking
+   * - Keep-out
+     - (230.256, 141.696) to (265.68, 177.12) um, measured from the die's
+       corner, margins included
+     - specification, Floorplan and clocking
+
+The layouts recorded so far (runs ``004-tier-merge-and-routing`` to
+``006-row-under-keep-out``) were built when the keep-out was a square of
+34.56 um at the core's corner. The floorplan now blocks the whole square of
+35.424 um from the die's corner, and the floorplan check tests it on the
+placed and on the final layout, but no recorded run holds such a layout yet.
+The closure run will confirm it.
+
+.. image:: ../runs/images/004-routed.png
+   :width: 600
+
+The picture is the routed layout of run ``004-tier-merge-and-routing``: the
+slice memories in two tiers at the west, the accumulator memories against
+the east edge below the keep-out, and the convolver lanes between them.
+
+Pins
+----
+
+Signal pins lie on three edges, grouped by interface. The north edge and the
+east edge beside the keep-out carry no pins. The exact pin shapes are in the
+LEF abstract that ``make handoff`` writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Placement
+   * - West
+     - M6
+     - ``clk``, ``rst_n``, ``vox_valid``, ``vox_ready``, ``vox_data[63:0]``
+     - 68
+     - Around mid-height. The wires cross the slice memories on M6
+   * - East
+     - M4 and M6, alternating
+     - ``pix_valid``, ``pix_ready``, ``pix_last``, ``pix_data[95:0]``
+     - 99
+     - Below the accumulator tier, never beside the keep-out
+   * - South
+     - M5
+     - ``hclk``, ``hresetn``, every ``ahb_*`` port
+     - 88
+     - East half of the edge, under the register file
+   * - South
+     - M7
+     - ``scan_in[k]``, ``scan_out[k]`` for k = 0 to 15
+     - 32
+     - Each chain's pair at its sixteenth of the edge, west to east
+   * - South
+     - M7
+     - ``test_mode``, ``scan_en``
+     - 2
+     - At the middle of the edge
+   * - Top
+     - M9
+     - ``VDD``, ``VSS``
+     -
+     - The M9 straps of the power mesh
+
+The floorplan check fails a layout with a signal pin on another edge or
+layer, a supply pin on a layer other than M9, or any pin in the keep-out.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Reaches
+   * - ``clk``
+     - 667 ps (1.5 GHz)
+     - The whole datapath, the memories and the core half of the register
+       file
+   * - ``hclk``
+     - 2.5 ns (400 MHz)
+     - The fabric half of the AHB slave, through the test clock mux
+   * - ``clk`` in scan shift
+     - 10 ns (100 MHz)
+     - Every flop, the fabric half included, through the test clock mux
+
+``clk`` and ``hclk`` are asynchronous to each other, and you need not
+relate them. The only crossing is the register file's four-phase handshake,
+whose request, acknowledge and ready levels pass two-flop synchronizers. The
+block's constraints bound every path between the two domains to one core
+period and drop its hold check, so declare the two clocks asynchronous at
+the chip level.
+
+The test clock mux selects ``clk`` for the fabric half when ``test_mode`` is
+1. It is a plain AND-OR of kit cells, not a glitch-free mux, so a change of
+``test_mode`` can cut an ``hclk`` pulse short. Change ``test_mode`` only
+while both resets are asserted.
+
+The ``clk`` tree of run ``005-first-signoff`` has an insertion delay of
+290 ps at SS, 22.1 ps of skew, 12.1 ps of skew among the registers on port
+paths and a worst clock-pin slew of 38.6 ps. The memories hang on the
+register tree behind their clock gates.
+
+Resets
+------
+
+Each domain has its own active-low reset, ``rst_n`` for the core and
+``hresetn`` for the fabric half of the AHB slave. Each is asserted
+asynchronously and released through a two-flop synchronizer in its own
+domain. The control flops behind a synchronizer take their reset at clock
+edges, so the clock of the domain must run. The synchronizer holds its
+domain in reset for two edges after the pin rises, which is enough even if
+the clock was stopped while the reset was low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - ``rst_n``
+     - ``vox_ready`` and ``pix_valid`` fall at once, before any edge. A
+       section and a readout in progress are abandoned, the geometry
+       registers return to zero, a pending set is dropped and SECTIONS is
+       0. The weight tables keep their contents. AHB accesses end with ERROR
+       while the core is in reset and until its ready level has crossed to
+       the fabric, at most 5 ``clk`` and 3 ``hclk`` cycles after ``rst_n``
+       rises
+   * - ``hresetn``
+     - A running section, its readout, both streams, a pending set, the
+       geometry registers, STATUS and the tables are untouched. An access
+       in progress ends with ERROR, and accesses whose address phase lies in
+       the first two ``hclk`` cycles after ``hresetn`` rises end with ERROR
+
+The resets can be asserted and released in either order. A bring-up
+sequence that works:
+
+#. Assert ``rst_n`` and ``hresetn`` with ``test_mode`` and ``scan_en`` at 0
+   and both clocks running.
+#. Release both, in either order.
+#. Start the first AHB access 8 or more ``hclk`` cycles after the later of
+   the two releases.
+#. Write the weight tables and the geometry registers, then write 1 to
+   CONTROL.COMMIT.
+#. Offer voxel beats. ``vox_ready`` stays low until a set is pending, so you
+   may raise ``vox_valid`` at any time.
+
+The Saltpan-VRC interface (Resets) gives the outcome of a reset that falls
+during an AHB access or a section.
+
+Test mode and scan
+------------------
+
+The block has 16 scan chains, stitched by placement after the floorplan and
+balanced within one flop. In test mode every flop is clocked from ``clk``,
+so the chains need no lockup latches. The synchronizers, whose flops have an
+asynchronous reset, stay out of the chains, and the reset synchronizers are
+bypassed in test mode, so ``rst_n`` and ``hresetn`` act on the flops at
+once. Hold both high while you shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Function
+   * - ``test_mode``
+     - 1 for scan, 0 in functional mode. Static
+   * - ``scan_en``
+     - 1 to shift. It also drives the clock gates' test enable, so every
+       gate passes the clock while you shift. Run ``004-tier-merge-and-routing``
+       gave it a tree of 355 buffers
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - Chain k runs from ``scan_in[k]`` to ``scan_out[k]``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Source
+   * - Chains
+     - 16
+     - specification
+   * - Flops per chain
+     - 937 or 938 on the placed design
+     - run ``003-placement``
+   * - Shift clock
+     - 10 ns on ``clk``, with 1.25 ns port budgets in the ``shift``
+       constraints
+     - constraints of the ``shift`` mode
+
+Run ``005-first-signoff`` does not record the chain lengths, so the last
+recorded figure is that of the placed design of run ``003-placement``. The
+RTL changed after it (run ``004-tier-merge-and-routing``), the routed design
+has more flops, and the closure run will record its chain lengths.
+
+In the RTL, ``scan_out`` is tied to 0. The chains exist only in the layout's
+netlist, so simulate scan on that netlist.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, on the M9 straps. The
+grid is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width and pitch
+   * - M1 and M2
+     - Follow-pin rails on every row
+     - 0.018 um
+   * - M5
+     - Straps, which also meet the memories' M4 rails
+     - 0.12 um at 5.4 um
+   * - M6
+     - Straps
+     - 0.288 um at 5.4 um
+   * - M7
+     - Mesh
+     - 0.544 um at 10.8 um
+   * - M8 and M9
+     - Mesh, with the supply pins on M9
+     - 1.6 um at 21.6 um
+
+Connect your grid to every M9 strap. The block's own static drop in the
+latest recorded run is 1.14% on VDD (7.97 mV) and 1.13% on VSS (7.92 mV),
+against the specification's limit of 3% for each rail (run
+``006-row-under-keep-out``). That analysis fed each net at its M9 pins as
+an ideal source. The drop of your grid up to those straps adds to the block's own,
+so you must budget the two together, for each rail.
+
+Power on the workload is 101.9 mW (run ``006-row-under-keep-out``). In run
+``005-first-signoff`` it was 101.3 mW, of which the SRAMs gave 50.8 mW.
+
+Timing models and constraints
+-----------------------------
+
+``make handoff`` writes the block's views from the routed database: the GDS,
+the LEF abstract with the keep-out cut out of its obstructions, the netlists
+with and without physical cells, a SPEF and a Liberty timing model for each
+of SS, TT and FF, and the constraints of both modes as signed off. Each
+model is written from the extracted parasitics, with one corner's libraries
+in a session of its own, because with several corners loaded the fast model
+took the slow clock-to-output. The models are written from the functional
+constraints less their ``set_driving_cell`` lines, so that no arc counts an
+outside driver. ASAP7 has one set of extraction rules, so the three SPEF
+files hold the same extraction and the corners differ in their cell views.
+
+The port budgets of the functional mode count from the mean arrival of the
+clock at the block's registers, not from the clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside delay, max
+     - Outside delay, min
+   * - ``vox_valid``, ``vox_data``, ``vox_ready``
+     - ``clk``
+     - 300 ps
+     - 0
+   * - ``pix_ready``, ``pix_valid``, ``pix_last``, ``pix_data``
+     - ``clk``
+     - 267 ps
+     - 0
+   * - ``ahb_*`` inputs and outputs
+     - ``hclk``
+     - 1.25 ns
+     - 0
+   * - Every port, ``shift`` mode
+     - ``clk`` at 10 ns
+     - 1.25 ns
+     - 0
+
+An input budget of 300 ps means that your logic may take 300 ps from the
+block's mean register clock arrival to the block's pin. An output budget of
+267 ps means that the block leaves your logic 267 ps from its pin to the
+next mean arrival. Clock your neighbouring registers at about the block's
+mean register arrival, 290 ps after the ``clk`` pin at SS (run
+``005-first-signoff``), to get those budgets. The Liberty arcs count from
+the ``clk`` pin and include the block's tree. ``rst_n`` and ``hresetn`` are
+asynchronous, bounded to 667 ps from the pin with no hold check. In the
+functional mode ``test_mode`` and ``scan_en`` are held at 0, and the scan
+ports are bounded to 667 ps without a clock.
+
+Run ``005-first-signoff`` met setup with +1.7 ps at SS, +110.1 ps at TT and
++167.9 ps at FF in the functional mode, and +7,177 ps in the ``shift``
+mode. Hold was met with +22.7, +12.9 and +6.6 ps at SS, TT and FF, in both
+modes.
+
+Estimates
+---------
+
+The twelve memories are the kit's abstract ``fakeram_256x128``. The kit gives
+a LEF and a typical Liberty for it, and no layout. These figures therefore
+rest on estimates:
+
+- Power. The SRAMs' share comes from their abstract model.
+- Static drop. Each SRAM is modelled as 3 mW.
+- SRAM timing. Every corner's timing uses the typical view with a 10%
+  derate in place of corner views, so the SRAM arcs in the SS and FF models,
+  and the slack of paths through the memories, are estimates.
+- Layout. The GDS holds empty cells for the SRAMs unless their layout is
+  merged. ``make handoff`` merges one when you name it.
+
+Open items
+----------
+
+- The block is not signed off. The last whole sign-off run
+  (``005-first-signoff``) failed three checks. The unread AHB inputs have
+  since been listed with their reason, and the VSS drop was brought from
+  3.15% to 1.13% (run ``006-row-under-keep-out``). Both passed when run
+  alone. The record of figures is still incomplete, and the whole run has
+  not been repeated.
+- No recorded layout has the keep-out of 35.424 um from the die's corner
+  (see Outline and keep-out).
+- Setup at SS closes with little margin: +1.7 ps in run
+  ``005-first-signoff`` and +1.1 ps in the flow's own timing of run
+  ``006-row-under-keep-out``.
+- The chain lengths of the routed design are not recorded yet.
+- The SRAM figures are estimates, and the SRAM layout is not part of the
+  block.
+- ``ahb_htrans[0]`` and ``ahb_hwdata[31:27]`` are not read.
+- STATUS.SECTIONS counts modulo 65536, which no test reaches.
+- A table write that reaches the core in the cycle of a section's first
+  beat is used by that section, but the crossing decides that cycle, so
+  write tables only while STATUS.ACTIVE is 0.
