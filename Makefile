@@ -22,7 +22,7 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
 include mk/checks.mk
--include mk/handoff.mk
+include mk/handoff.mk
 
 .PHONY: ci model function latency lanes xcheck placed-checks routed-checks signoff handoff stage-report
 

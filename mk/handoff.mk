@@ -1,0 +1,122 @@
+# Hand-off views and per-stage reports
+
+HANDOFF_ODB ?= $(LAYOUT_RESULTS)/6_final.odb
+HANDOFF_FLOW_GDS ?= $(LAYOUT_WORK)/final.gds
+HANDOFF_SRAM_GDS ?=
+HANDOFF_DIR ?= $(CURDIR)/build/handoff
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_RECORD = $(HANDOFF_WORK)/record.txt
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_RCX_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+PYTHON_EXE ?= python3
+
+HANDOFF_GDS = $(HANDOFF_DIR)/saltpan_vrc.gds
+HANDOFF_LEF = $(HANDOFF_DIR)/saltpan_vrc.lef
+HANDOFF_NETLIST = $(HANDOFF_DIR)/saltpan_vrc.v
+HANDOFF_PHYSICAL_NETLIST = $(HANDOFF_DIR)/saltpan_vrc_physical.v
+HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/saltpan_vrc_$(corner).spef)
+HANDOFF_SDCS = $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc
+HANDOFF_SCRIPTS = $(CURDIR)/scripts/handoff
+
+handoff_env = FLOW_HOME=$(FLOW_HOME) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RECORD=$(HANDOFF_RECORD)
+handoff_log = 2>&1 | tee $(HANDOFF_WORK)/$(1).log
+
+# Read one view back, in OpenROAD or, for the GDS, in KLayout
+check_view = FLOW_HOME=$(FLOW_HOME) HANDOFF_VIEW=$(1) HANDOFF_FILE=$(2) HANDOFF_RECORD=$(HANDOFF_RECORD) \
+	HANDOFF_NETLIST=$(HANDOFF_NETLIST) $(3) openroad -no_splash -exit $(HANDOFF_SCRIPTS)/check_view.tcl
+check_gds = HANDOFF_FILE=$(1) HANDOFF_RECORD=$(HANDOFF_RECORD) $(PYTHON_EXE) $(HANDOFF_SCRIPTS)/check_gds.py
+
+# Write the abstract and the record of the die, instances and pins
+$(HANDOFF_WORK)/saltpan_vrc_raw.lef $(HANDOFF_RECORD) &: $(HANDOFF_ODB) $(HANDOFF_SCRIPTS)/write_abstract.tcl
+	mkdir -p $(HANDOFF_WORK)
+	$(handoff_env) HANDOFF_RAW_LEF=$(HANDOFF_WORK)/saltpan_vrc_raw.lef \
+		$(LAYOUT_EXE) -exit $(HANDOFF_SCRIPTS)/write_abstract.tcl $(call handoff_log,abstract)
+
+# Cut the keep-out out of the abstract's M1 to M7 obstructions
+$(HANDOFF_LEF): $(HANDOFF_WORK)/saltpan_vrc_raw.lef $(HANDOFF_SCRIPTS)/cut_keepout.tcl $(HANDOFF_SCRIPTS)/common.tcl
+	FLOW_HOME=$(FLOW_HOME) HANDOFF_RAW_LEF=$< HANDOFF_LEF=$@ tclsh $(HANDOFF_SCRIPTS)/cut_keepout.tcl
+
+# Copy the flow's GDS, which KLayout has merged with the standard cells
+# The kit ships no layout for the SRAMs, so the flow leaves their cells empty.
+# Name the SRAMs' GDS in HANDOFF_SRAM_GDS to merge it into the copy.
+$(HANDOFF_GDS): $(HANDOFF_FLOW_GDS) $(HANDOFF_SRAM_GDS) $(HANDOFF_SCRIPTS)/merge_gds.py
+	mkdir -p $(@D)
+	$(if $(HANDOFF_SRAM_GDS),HANDOFF_FLOW_GDS=$< HANDOFF_SRAM_GDS="$(HANDOFF_SRAM_GDS)" HANDOFF_GDS=$@ \
+		$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/merge_gds.py,cp $< $@)
+
+# Extract the routed wires for every corner
+# The kit has a single set of extraction rules, and sign-off also uses one set
+# for ASAP7. Each corner's SPEF is therefore the same extraction, written once
+# under each corner's name, and the corners differ only in their cell views.
+$(HANDOFF_SPEFS) &: $(HANDOFF_ODB) $(HANDOFF_SCRIPTS)/write_parasitics.tcl
+	mkdir -p $(HANDOFF_WORK)
+	$(handoff_env) HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+		$(LAYOUT_EXE) -exit $(HANDOFF_SCRIPTS)/write_parasitics.tcl $(call handoff_log,parasitics)
+
+# Write the netlists with and without the fillers, decaps and taps
+$(HANDOFF_NETLIST) $(HANDOFF_PHYSICAL_NETLIST) &: $(HANDOFF_ODB) $(HANDOFF_SCRIPTS)/write_netlists.tcl
+	mkdir -p $(HANDOFF_WORK)
+	$(handoff_env) HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_PHYSICAL_NETLIST=$(HANDOFF_PHYSICAL_NETLIST) \
+		$(LAYOUT_EXE) -exit $(HANDOFF_SCRIPTS)/write_netlists.tcl $(call handoff_log,netlists)
+
+# Copy the constraints as signed off
+$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# Drop set_driving_cell for the timing models
+# write_timing_model would count the outside driver into every arc.
+$(HANDOFF_WORK)/model.sdc: constraints/func.sdc
+	mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+	! grep -n 'set_driving_cell' $@
+
+# Write each corner's timing model in a session of its own
+$(HANDOFF_DIR)/saltpan_vrc_%.lib: $(HANDOFF_DIR)/saltpan_vrc_%.spef $(HANDOFF_WORK)/model.sdc $(HANDOFF_ODB) \
+		$(HANDOFF_SCRIPTS)/write_timing_model.tcl $(HANDOFF_SCRIPTS)/common.tcl
+	$(handoff_env) HANDOFF_CORNER=$* HANDOFF_SPEF=$< HANDOFF_SDC=$(HANDOFF_WORK)/model.sdc HANDOFF_LIBERTY=$@ \
+		$(LAYOUT_EXE) -exit $(HANDOFF_SCRIPTS)/write_timing_model.tcl $(call handoff_log,model_$*)
+
+# Build and read back every view, and name each one that fails
+handoff:
+	@mkdir -p $(HANDOFF_WORK); failed=""; \
+	view() { name=$$1; shift; echo "handoff: $$name"; \
+		if ! "$$@" > $(HANDOFF_WORK)/check_$$name.log 2>&1; then \
+			grep -E '^Handoff|FAIL' $(HANDOFF_WORK)/check_$$name.log | tail -3; \
+			echo "handoff: $$name FAIL, see $(HANDOFF_WORK)/check_$$name.log"; failed="$$failed $$name"; \
+		else \
+			grep -E '^Handoff' $(HANDOFF_WORK)/check_$$name.log | tail -2; echo "handoff: $$name PASS"; \
+		fi; }; \
+	$(MAKE) --no-print-directory $(HANDOFF_RECORD) || failed="$$failed record"; \
+	$(MAKE) --no-print-directory $(HANDOFF_GDS) || failed="$$failed gds-build"; \
+	view gds env $(call check_gds,$(HANDOFF_GDS)); \
+	$(MAKE) --no-print-directory $(HANDOFF_LEF) || failed="$$failed lef-build"; \
+	view lef env $(call check_view,lef,$(HANDOFF_LEF)); \
+	$(MAKE) --no-print-directory $(HANDOFF_NETLIST) || failed="$$failed netlist-build"; \
+	view netlist env $(call check_view,netlist,$(HANDOFF_NETLIST),HANDOFF_LOGIC_ONLY=1); \
+	view netlist_physical env $(call check_view,netlist,$(HANDOFF_PHYSICAL_NETLIST)); \
+	$(MAKE) --no-print-directory $(HANDOFF_SPEFS) || failed="$$failed spef-build"; \
+	for corner in $(HANDOFF_CORNERS); do \
+		view spef_$$corner env $(call check_view,spef,$(HANDOFF_DIR)/saltpan_vrc_$$corner.spef); \
+	done; \
+	for corner in $(HANDOFF_CORNERS); do \
+		$(MAKE) --no-print-directory $(HANDOFF_DIR)/saltpan_vrc_$$corner.lib || failed="$$failed liberty-build-$$corner"; \
+		view liberty_$$corner env $(call check_view,liberty,$(HANDOFF_DIR)/saltpan_vrc_$$corner.lib); \
+	done; \
+	$(MAKE) --no-print-directory $(HANDOFF_SDCS) || failed="$$failed sdc-build"; \
+	view sdc_func env $(call check_view,sdc,$(HANDOFF_DIR)/func.sdc); \
+	view sdc_shift env $(call check_view,sdc,$(HANDOFF_DIR)/shift.sdc); \
+	if [ -n "$$failed" ]; then echo "handoff: FAIL:$$failed"; exit 1; fi; \
+	echo "handoff: PASS, every view in $(HANDOFF_DIR) read back"
+
+# Tabulate the arithmetic stages and the register fanout at SS
+# The tables come from the project checks' own definitions, in their report mode.
+HANDOFF_SS_SPEF = $(HANDOFF_DIR)/saltpan_vrc_SS.spef
+stage-report: $(HANDOFF_SS_SPEF)
+	mkdir -p $(HANDOFF_WORK)
+	FLOW_HOME=$(FLOW_HOME) CHECK_PROJECT=$(CURDIR) CHECK_DESIGN=$(HANDOFF_ODB) CHECK_SPEF=$(HANDOFF_SS_SPEF) \
+		CHECK_REPORT=$(HANDOFF_DIR)/stage_table.txt $(LAYOUT_EXE) -exit $(CURDIR)/scripts/check_stage_balance.tcl \
+		$(call handoff_log,stage_table)
+	FLOW_HOME=$(FLOW_HOME) CHECK_DESIGN=$(HANDOFF_ODB) CHECK_REPORT=$(HANDOFF_DIR)/fanout_table.txt \
+		$(LAYOUT_EXE) -exit $(CURDIR)/scripts/check_fanout.tcl $(call handoff_log,fanout_table)
+	@echo "stage-report: wrote $(HANDOFF_DIR)/stage_table.txt and $(HANDOFF_DIR)/fanout_table.txt"
