@@ -3,8 +3,8 @@ Saltpan-VRC interface
 
 This document gives everything that you see at the ports and registers of
 ``saltpan_vrc``, and the outcome wherever two requests can meet on one
-address or resource. The arithmetic behind the pixel values is in
-``doc/specification.rst``. Widths are given for LANES = 4.
+address or resource. The arithmetic behind the pixel values is in the
+Saltpan-VRC specification. Widths are given for LANES = 4.
 
 Ports
 -----
@@ -121,9 +121,9 @@ Voxel stream
 A beat is transferred on a rising edge of ``clk`` at which ``vox_valid`` and
 ``vox_ready`` are both high. The source must hold a beat until it is taken,
 and may insert gaps of any length. ``vox_ready`` never depends on
-``vox_valid`` in the same cycle. Each section is D x B beats in the order of
-``doc/specification.rst`` with no header, so the block counts beats against
-the active geometry.
+``vox_valid`` in the same cycle. Each section is D x B beats in the order
+given in the specification (Sections and levels) with no header, so the
+block counts beats against the active geometry.
 
 ``vox_ready`` is low:
 
@@ -175,6 +175,9 @@ address phase, and answers them with ERROR at once, without a crossing. The
 table and COMMIT cases depend on core state, so they are decided in the core
 and answered after the crossing's wait states, like an OKAY.
 
+The slave reads only ``ahb_htrans[1]``, so NONSEQ and SEQ are alike, and
+IDLE and BUSY are alike. Bits 31 to 27 of ``ahb_hwdata`` are not read.
+
 Register map
 ------------
 
@@ -195,7 +198,8 @@ Register map
      - CONTROL
      - W
      - 0
-     - Bit 0 COMMIT, write 1 to commit the shadow geometry. Reads 0
+     - Bit 0 COMMIT, write 1 to commit the shadow geometry. Bits 31 to 1
+       are ignored. Reads 0
    * - 0x008
      - STATUS
      - R
@@ -269,18 +273,56 @@ not reset and hold their contents through either reset.
 Requests that meet
 ------------------
 
+Wherever two requests can meet on one address or resource, the tables below
+give the outcome, or state that the order is free.
+
+Register accesses
+^^^^^^^^^^^^^^^^^
+
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Outcome
-   * - Shadow register write while a section runs
-     - OKAY. The running section and a pending set are unchanged
+   * - Two transfers back to back to one address
+     - The slave takes one transfer at a time. The address phase of the
+       second is accepted in the last cycle of the first, after the core
+       has completed the first. A read after a write returns the new value,
+       a read before a write the old one, and of two writes the second
+       stays
+   * - Write to CONTROL with bits 31 to 1 set
+     - Only bit 0 counts. With bit 0 set the write commits (0xFFFFFFFF
+       commits). With bit 0 clear it ends with OKAY and changes nothing,
+       also while a set is pending
+   * - Read of CONTROL
+     - OKAY with 0, also while a set is pending
+   * - Read of ID or STATUS after a refused write to it
+     - The write has no effect. ID reads its constant, STATUS its fields
+   * - Shadow register write while a section runs or a set is pending
+     - OKAY. The running section and the pending set are unchanged
+
+Geometry and sections
+^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
    * - COMMIT while a set is pending
      - ERROR. The pending set is unchanged
    * - COMMIT and a section's first beat
      - Cannot meet: the first beat is taken only while a set is pending, and
        that set is copied in the same cycle
+
+Tables
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
    * - Table write while STATUS.ACTIVE is 1
      - ERROR, the table is unchanged
    * - Table write in the cycle in which the core takes a section's first beat
@@ -289,6 +331,15 @@ Requests that meet
        depends on the crossing, so the host must not rely on the order
    * - Table read while a section runs
      - OKAY, returns the entry
+
+Accumulators and readout
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
    * - Pixel back-pressure during the overlapped readout
      - The next section's first two slices flow. Its first composited beat
        waits until every read of the readout is issued

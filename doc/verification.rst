@@ -41,6 +41,31 @@ The sign-off command runs the bench in Verilator, and
      - Each reset alone in mid-traffic with short, long and edge-adjacent
        pulses, and an access in the first cycle after each reset ends
 
+Interface checks
+^^^^^^^^^^^^^^^^
+
+These checks follow the outcomes that the Saltpan-VRC interface gives for
+requests that meet (sections Requests that meet and Resets). Each
+was seen to fail once on a copy of the RTL with the fault named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run
+     - Faulty input that failed it
+   * - Two writes and reads back to back to one register and to one table
+       entry return the second write
+     - ``ahb``
+     - Write data taken in the address phase instead of the data phase
+   * - A CONTROL write of 0xFFFFFFFF commits, and writes of 0xFFFFFFFE and 0
+       while a set is pending end with OKAY and change nothing
+     - ``ahb``
+     - COMMIT decoded only when the whole data word is 1
+   * - CONTROL reads 0 while a set is pending
+     - ``ahb``
+     - CONTROL reading back PENDING
+
 Project checks
 --------------
 

@@ -1002,6 +1002,26 @@ module saltpan_vrc_tb;
                         sequence_rdata[10 + i], sequence_wdata[i], readback_value(geometry_address(i), sequence_wdata[i])));
       end
     end
+    note("back-to-back transfers to one address");
+    sequence_clear();
+    sequence_write_word(ADDRESS_Y_SLOPE, 32'h0000_1111);
+    sequence_write_word(ADDRESS_Y_SLOPE, 32'h0000_2222);
+    sequence_read_word(ADDRESS_Y_SLOPE);
+    sequence_write_word(ADDRESS_Y_SLOPE, 32'hFFFF_8333);
+    sequence_read_word(ADDRESS_Y_SLOPE);
+    sequence_write_word(table_address(70), 32'h0111_1111);
+    sequence_write_word(table_address(70), 32'h0222_2222);
+    sequence_read_word(table_address(70));
+    sequence_read_word(table_address(70));
+    sequence_run();
+    for (int i = 0; i < 9; i++) begin
+      check(sequence_error[i] === 1'b0, $sformatf("transfer %0d to one address refused", i));
+    end
+    check(sequence_rdata[2] === 32'h0000_2222 && sequence_rdata[4] === 32'hFFFF_8333 &&
+          sequence_rdata[7] === 32'h0222_2222 && sequence_rdata[8] === 32'h0222_2222,
+          $sformatf("back-to-back transfers to one address read %h %h %h %h, expected %s", sequence_rdata[2],
+                    sequence_rdata[4], sequence_rdata[7], sequence_rdata[8], "00002222 ffff8333 02222222 02222222"));
+
     sequence_clear();
     sequence_write_word(ADDRESS_X_OFFSET, 32'h0000_1357);
     sequence_read_word(ADDRESS_X_OFFSET);
@@ -1080,13 +1100,16 @@ module saltpan_vrc_tb;
       ahb_read_expect(ADDRESS_STATUS, 32'd0);
     end
 
-    note("first set committed and pending");
+    note("first set committed by a CONTROL write with every bit set");
     prepare_stream(0, section_count - 1);
     write_table_set(section_table_set[0]);
     check_table_set(section_table_set[0]);
     write_geometry(0);
-    commit_set();
+    ahb_write(ADDRESS_CONTROL, 32'hFFFF_FFFF, 1'b0);
     ahb_read_expect(ADDRESS_STATUS, STATUS_PENDING);
+    ahb_read_expect(ADDRESS_CONTROL, 32'd0);
+    ahb_write(ADDRESS_CONTROL, 32'hFFFF_FFFE, 1'b0);
+    ahb_write(ADDRESS_CONTROL, 32'h0000_0000, 1'b0);
     ahb_expect_refusal(ADDRESS_CONTROL, 1'b1, 3'd2, 32'h1, 1'b1, "COMMIT while PENDING");
     ahb_read_expect(ADDRESS_STATUS, STATUS_PENDING);
     scramble_shadow(0);
