@@ -325,6 +325,9 @@ Tables
      - Outcome
    * - Table write while STATUS.ACTIVE is 1
      - ERROR, the table is unchanged
+   * - Table write while a set is pending and no section is active
+     - OKAY. The pending section uses the new entry, because the tables
+       have one copy and are read only while a section is active
    * - Table write in the cycle in which the core takes a section's first beat
      - The write is decided first: it completes with OKAY and the section
        uses the new entry. Which cycle the write reaches the core in

@@ -65,6 +65,10 @@ was seen to fail once on a copy of the RTL with the fault named.
    * - CONTROL reads 0 while a set is pending
      - ``ahb``
      - CONTROL reading back PENDING
+   * - Tables written while a set is pending end with OKAY and reach its
+       section, after inverted entries before the COMMIT
+     - ``ahb``
+     - Table writes refused while a set is pending
 
 Project checks
 --------------

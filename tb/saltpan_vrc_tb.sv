@@ -691,6 +691,19 @@ module saltpan_vrc_tb;
     note($sformatf("table set %0d written", set));
   endtask
 
+  // Write every entry of a set inverted, so that a section run on them fails the compare
+  task automatic write_inverted_tables(input int set);
+    sequence_clear();
+    for (int e = 0; e < 96; e++) begin
+      sequence_write_word(table_address(e), ~table_memory[96 * set + e]);
+    end
+    sequence_run();
+    for (int e = 0; e < 96; e++) begin
+      check(sequence_error[e] === 1'b0, $sformatf("table write %h refused", table_address(e)));
+    end
+    loaded_table_set = -1;
+  endtask
+
   task automatic check_table_set(input int set);
     sequence_clear();
     for (int e = 0; e < 96; e++) begin
@@ -1102,8 +1115,7 @@ module saltpan_vrc_tb;
 
     note("first set committed by a CONTROL write with every bit set");
     prepare_stream(0, section_count - 1);
-    write_table_set(section_table_set[0]);
-    check_table_set(section_table_set[0]);
+    write_inverted_tables(section_table_set[0]);
     write_geometry(0);
     ahb_write(ADDRESS_CONTROL, 32'hFFFF_FFFF, 1'b0);
     ahb_read_expect(ADDRESS_STATUS, STATUS_PENDING);
@@ -1111,6 +1123,11 @@ module saltpan_vrc_tb;
     ahb_write(ADDRESS_CONTROL, 32'hFFFF_FFFE, 1'b0);
     ahb_write(ADDRESS_CONTROL, 32'h0000_0000, 1'b0);
     ahb_expect_refusal(ADDRESS_CONTROL, 1'b1, 3'd2, 32'h1, 1'b1, "COMMIT while PENDING");
+    ahb_read_expect(ADDRESS_STATUS, STATUS_PENDING);
+
+    note("tables written while the set is pending, which the section must use");
+    write_table_set(section_table_set[0]);
+    check_table_set(section_table_set[0]);
     ahb_read_expect(ADDRESS_STATUS, STATUS_PENDING);
     scramble_shadow(0);
     ahb_write(ADDRESS_X_OFFSET, 32'h0000_4321, 1'b0);
