@@ -263,12 +263,52 @@ Register map
 
 Signed fields read back sign-extended to 32 bits, and unused bits read 0.
 The geometry registers (LEVEL to Z_DRIFT) are the shadow set. Reads return
-the shadow set, never the active one. STATUS.PENDING is 1 while a committed
-set waits for its section's first beat. STATUS.ACTIVE is 1 from the cycle
-after a section's first beat until its last flush beat has passed stage 23.
-STATUS.READOUT is 1 while a readout has reads left to issue. STATUS.SECTIONS
-counts the readouts that have sent ``pix_last``, modulo 65536. The tables are
-not reset and hold their contents through either reset.
+the shadow set, never the active one. The tables are not reset and hold
+their contents through either reset.
+
+STATUS
+^^^^^^
+
+STATUS.PENDING is 1 while a committed set waits for its section's first
+beat. STATUS.ACTIVE is 1 from the cycle after a section's first beat until
+its last flush beat has passed stage 23. STATUS.READOUT is 1 while a readout
+has reads left to issue. STATUS.SECTIONS counts the readouts that have sent
+``pix_last``, modulo 65536.
+
+The core samples all fields of a STATUS read in one ``clk`` cycle, which
+lies after the read's address phase and before its last cycle, so the bits
+of one read always belong together. The table gives the rising edge of
+``clk`` at which each field changes. A read sees the new value when the
+core samples it after that edge. The edge of a beat is the edge at which
+the beat is transferred.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Set or counted at
+     - Cleared at
+   * - PENDING
+     - The end of the cycle in which the core takes a COMMIT
+     - The edge after the edge of the section's first beat, so PENDING and
+       ACTIVE are both 1 for one cycle
+   * - ACTIVE
+     - The edge of the section's first beat
+     - The (N/LANES + 25)th edge after the edge of the section's last voxel
+       beat, or later if an earlier readout holds the flush back. ACTIVE
+       stays 1 when the next section's first beat comes earlier
+   * - READOUT
+     - The (N/LANES + 1)th edge after the edge of the section's last voxel
+       beat, which ends the last flush beat, while ACTIVE is still 1
+     - The end of the cycle in which the readout issues its last read. At
+       most the readout's last three beats are then still to be taken
+   * - SECTIONS
+     - The edge after the edge of the beat with ``pix_last``
+     -
+
+STATUS can therefore read 0 in bits 2 to 0 while up to three beats of the
+last readout still wait at the pixel port. To know that every ray of a
+section has left the block, wait for SECTIONS to count it.
 
 Requests that meet
 ------------------
@@ -290,6 +330,9 @@ Register accesses
        has completed the first. A read after a write returns the new value,
        a read before a write the old one, and of two writes the second
        stays
+   * - Two COMMITs back to back
+     - The first ends with OKAY, the second with ERROR, because the first
+       has set PENDING
    * - Write to CONTROL with bits 31 to 1 set
      - Only bit 0 counts. With bit 0 set the write commits (0xFFFFFFFF
        commits). With bit 0 clear it ends with OKAY and changes nothing,
@@ -310,7 +353,9 @@ Geometry and sections
    * - Case
      - Outcome
    * - COMMIT while a set is pending
-     - ERROR. The pending set is unchanged
+     - ERROR. The pending set is unchanged. PENDING stays 1 up to the cycle
+       after the first beat of its section, so a COMMIT that the core takes
+       in that cycle also ends with ERROR
    * - COMMIT and a section's first beat
      - Cannot meet: the first beat is taken only while a set is pending, and
        that set is copied in the same cycle
@@ -328,6 +373,8 @@ Tables
    * - Table write while a set is pending and no section is active
      - OKAY. The pending section uses the new entry, because the tables
        have one copy and are read only while a section is active
+   * - Table write while only STATUS.READOUT is 1
+     - OKAY. The readout does not read the tables
    * - Table write in the cycle in which the core takes a section's first beat
      - The write is decided first: it completes with OKAY and the section
        uses the new entry. Which cycle the write reaches the core in

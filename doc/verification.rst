@@ -45,7 +45,7 @@ Interface checks
 ^^^^^^^^^^^^^^^^
 
 These checks follow the outcomes that the Saltpan-VRC interface gives for
-requests that meet (sections Requests that meet and Resets). Each
+requests that meet (sections STATUS, Requests that meet and Resets). Each
 was seen to fail once on a copy of the RTL with the fault named.
 
 .. list-table::
@@ -58,6 +58,9 @@ was seen to fail once on a copy of the RTL with the fault named.
        entry return the second write
      - ``ahb``
      - Write data taken in the address phase instead of the data phase
+   * - Two COMMITs back to back end with OKAY and ERROR
+     - ``ahb``
+     - COMMIT not refused while a set is pending
    * - A CONTROL write of 0xFFFFFFFF commits, and writes of 0xFFFFFFFE and 0
        while a set is pending end with OKAY and change nothing
      - ``ahb``
@@ -69,6 +72,19 @@ was seen to fail once on a copy of the RTL with the fault named.
        section, after inverted entries before the COMMIT
      - ``ahb``
      - Table writes refused while a set is pending
+   * - A table write while only READOUT is 1 ends with OKAY
+     - ``ahb``
+     - Table writes refused while READOUT is 1
+   * - Every STATUS read of the replayed sections against the edges of their
+       first and last voxel beats and of their pixel beats
+     - ``ahb``
+     - ACTIVE taken from the running section alone, so that it falls with
+       the last flush beat
+   * - STATUS reads 0 in bits 2 to 0 while the last three readout beats wait,
+       and SECTIONS counts the readout only after ``pix_last``
+     - ``ahb``
+     - READOUT held while ``pix_valid`` is high, and separately SECTIONS
+       counted when the last read returns
 
 Project checks
 --------------

@@ -12,6 +12,8 @@ module saltpan_vrc_tb;
   localparam int PIXEL_WORDS = 16384;
   localparam int MAX_SECTIONS = 16;
   localparam int SEQUENCE_SLOTS = 128;
+  localparam int EVENT_SLOTS = 512;
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
   localparam int READOUT_SLACK = 64;
   localparam logic [31:0] SENTINEL = 32'hDEAD_BEEF;
 
@@ -365,6 +367,26 @@ module saltpan_vrc_tb;
   longint      slice_cycles_max = 0;
   int          slice_intervals = 0;
 
+  // Section and readout events, in the order they happen, for the STATUS checks
+  int          sections_started = 0;
+  int          sections_streamed = 0;
+  longint      started_edge [EVENT_SLOTS];
+  longint      streamed_edge [EVENT_SLOTS];
+  int          streamed_flush [EVENT_SLOTS];
+  int          readouts_ended = 0;
+  longint      readout_fourth_last_edge [EVENT_SLOTS];
+  longint      readout_last_edge [EVENT_SLOTS];
+
+  initial begin
+    for (int i = 0; i < EVENT_SLOTS; i++) begin
+      started_edge[i] = NEVER;
+      streamed_edge[i] = NEVER;
+      streamed_flush[i] = 0;
+      readout_fourth_last_edge[i] = NEVER;
+      readout_last_edge[i] = NEVER;
+    end
+  end
+
   function automatic void voxel_taken();
     int beat;
     int k;
@@ -379,9 +401,18 @@ module saltpan_vrc_tb;
     beat_edge[beat] = clk_cycle;
     if (local_beat == 0) begin
       section_first_edge[k] = clk_cycle;
+      if (sections_started < EVENT_SLOTS) begin
+        started_edge[sections_started] = clk_cycle;
+      end
+      sections_started++;
     end
     if (local_beat == section_beats[k] - 1) begin
       section_last_edge[k] = clk_cycle;
+      if (sections_streamed < EVENT_SLOTS) begin
+        streamed_edge[sections_streamed] = clk_cycle;
+        streamed_flush[sections_streamed] = section_line_beats[k] + 1;
+      end
+      sections_streamed++;
     end
 
     // Measure level-0 slices from first beat to first beat
@@ -443,6 +474,7 @@ module saltpan_vrc_tb;
   int          sink_section = 0;
   int          sink_beat = 0;
   int          sink_stop_section = 0;
+  int          pixel_limit = -1;
   int          pixel_beats_taken = 0;
   int          sections_read = 0;
   int          mismatches = 0;
@@ -474,6 +506,17 @@ module saltpan_vrc_tb;
     end
     pixel_edge[beat] = clk_cycle;
     pixel_beats_taken++;
+    if (readouts_ended < EVENT_SLOTS) begin
+      if (sink_beat == section_slice_beats[k] - 4) begin
+        readout_fourth_last_edge[readouts_ended] = clk_cycle;
+      end
+      if (last) begin
+        readout_last_edge[readouts_ended] = clk_cycle;
+      end
+    end
+    if (last) begin
+      readouts_ended++;
+    end
     sink_beat++;
     if (last) begin
       sink_section++;
@@ -487,7 +530,7 @@ module saltpan_vrc_tb;
       pixel_taken();
     end
 
-    if (sink_hold) begin
+    if (sink_hold || (pixel_limit >= 0 && pixel_beats_taken >= pixel_limit)) begin
       pix_ready <= 1'b0;
     end else if (stall_remaining > 0) begin
       stall_remaining--;
@@ -517,6 +560,8 @@ module saltpan_vrc_tb;
   int          sequence_waits [SEQUENCE_SLOTS];
   longint      sequence_start [SEQUENCE_SLOTS];
   longint      sequence_end [SEQUENCE_SLOTS];
+  longint      sequence_start_clk [SEQUENCE_SLOTS];
+  longint      sequence_end_clk [SEQUENCE_SLOTS];
   int          sequence_length = 0;
 
   function automatic void sequence_clear();
@@ -586,6 +631,7 @@ module saltpan_vrc_tb;
           sequence_rdata[data_slot] = ahb_hrdata;
           sequence_waits[data_slot] = waits;
           sequence_end[data_slot] = hclk_cycle;
+          sequence_end_clk[data_slot] = clk_cycle;
           data_slot = -1;
         end else begin
           if (ahb_hresp !== 1'b1) begin
@@ -606,6 +652,7 @@ module saltpan_vrc_tb;
         if (issue < sequence_length) begin
           data_slot = issue;
           sequence_start[issue] = hclk_cycle;
+          sequence_start_clk[issue] = clk_cycle;
           issue++;
           waits = 0;
           stuck = 0;
@@ -850,6 +897,134 @@ module saltpan_vrc_tb;
     check(breaks == 0, $sformatf("%s: vox_ready dropped %0d times", what, breaks));
   endtask
 
+  // STATUS windows
+  // The core samples every STATUS field in one clk cycle, at least two cycles after the address
+  // phase and before the transfer ends. An event at an edge before the start is therefore seen,
+  // and one at or after the end is not. Event indices count from a point where the block was idle.
+  int status_base_section = 0;
+  int status_base_readout = 0;
+  int status_base_count = 0;
+  int status_commits = 0;
+  int status_reads = 0;
+
+  function automatic void status_watch_from_idle();
+    status_base_section = sections_started;
+    status_base_readout = readouts_ended;
+    status_base_count = sections_read;
+    status_commits = 0;
+  endfunction
+
+  // Tell whether the flush of section i can have waited for the readout before it
+  function automatic bit flush_may_wait(input int i);
+    int j;
+    j = status_base_readout + i - 1 - status_base_section;
+    return i > status_base_section && readout_last_edge[j] >= streamed_edge[i];
+  endfunction
+
+  // Return the earliest edge of the last flush beat of section i
+  // The flush follows the last voxel beat at once unless an earlier readout still owes reads.
+  function automatic longint flush_end(input int i);
+    if (streamed_edge[i] == NEVER) begin
+      return NEVER;
+    end
+    return streamed_edge[i] + streamed_flush[i];
+  endfunction
+
+  function automatic void check_status_window(input logic [31:0] status, input longint start, input longint finish);
+    int     seen_starts;
+    int     all_starts;
+    bit     must_active;
+    bit     must_idle;
+    bit     must_readout;
+    bit     must_not_readout;
+    int     least;
+    int     most;
+    int     j;
+    longint last_flush;
+    string  window;
+
+    status_reads++;
+    window = $sformatf("STATUS %h from cycle %0d to %0d", status, start, finish);
+    seen_starts = 0;
+    all_starts = 0;
+    must_active = 1'b0;
+    must_idle = 1'b1;
+    must_readout = 1'b0;
+    must_not_readout = 1'b1;
+    least = status_base_count;
+    most = status_base_count;
+    for (int i = status_base_section; i < sections_started && i < EVENT_SLOTS; i++) begin
+      j = status_base_readout + i - status_base_section;
+      last_flush = flush_end(i);
+      if (started_edge[i] < start) begin
+        seen_starts++;
+      end
+      if (started_edge[i] < finish) begin
+        all_starts++;
+      end
+
+      // Check ACTIVE from the first beat to 24 cycles after the last flush beat
+      if (started_edge[i] < start && (last_flush == NEVER || last_flush + 24 >= finish)) begin
+        must_active = 1'b1;
+      end
+      if (started_edge[i] < finish && !(last_flush != NEVER && !flush_may_wait(i) && last_flush + 24 < start - 1)) begin
+        must_idle = 1'b0;
+      end
+
+      // Check READOUT from the last flush beat until the last three beats of the readout
+      if (last_flush != NEVER && !flush_may_wait(i) && last_flush < start &&
+          readout_fourth_last_edge[j] >= finish) begin
+        must_readout = 1'b1;
+      end
+      if (!(readout_last_edge[j] < start) && last_flush < finish) begin
+        must_not_readout = 1'b0;
+      end
+
+      // Count the readouts that have sent pix_last
+      if (readout_last_edge[j] < start) begin
+        least++;
+      end
+      if (readout_last_edge[j] < finish) begin
+        most++;
+      end
+    end
+
+    check(status[15:3] == 0, {window, ": unused bits set"});
+    if (status_commits > all_starts) begin
+      check(status[0] === 1'b1, {window, ": PENDING 0 with a set waiting"});
+    end
+    if (status_commits <= seen_starts) begin
+      check(status[0] === 1'b0, {window, ": PENDING 1 after the first beat"});
+    end
+    if (must_active) begin
+      check(status[1] === 1'b1, {window, ": ACTIVE 0 during a section"});
+    end
+    if (must_idle) begin
+      check(status[1] === 1'b0, {window, ": ACTIVE 1 after the section"});
+    end
+    if (must_readout) begin
+      check(status[2] === 1'b1, {window, ": READOUT 0 with reads left"});
+    end
+    if (must_not_readout) begin
+      check(status[2] === 1'b0, {window, ": READOUT 1 with no readout"});
+    end
+    check(int'(status[31:16]) >= least % 65536 && int'(status[31:16]) <= most % 65536,
+          {window, $sformatf(": SECTIONS outside %0d to %0d", least, most)});
+  endfunction
+
+  // Read STATUS back to back and check every read against the stream
+  task automatic poll_status(input int reads);
+    sequence_clear();
+    for (int i = 0; i < reads; i++) begin
+      sequence_read_word(ADDRESS_STATUS);
+    end
+    sequence_run();
+    for (int i = 0; i < reads; i++) begin
+      check(sequence_error[i] === 1'b0, "STATUS read refused");
+      check_status_window(sequence_rdata[i], sequence_start_clk[i], sequence_end_clk[i]);
+    end
+  endtask
+
   // Reset
   // Assert both resets by an edge, so that asynchronous resets act before the first clock edge
   task automatic reset_both();
@@ -958,6 +1133,70 @@ module saltpan_vrc_tb;
     check_idle(section_count);
     check_readout_waits(0, section_count - 1);
     note($sformatf("%0d pixel beats checked under stalls", pixel_beats_taken));
+  endtask
+
+  // Replay sections 1 and 2 with a double COMMIT, STATUS polls and a held readout
+  // Sections 1 and 2 of the case are short level-3 sections that follow the level-0 one.
+  task automatic check_held_readout();
+    logic [31:0] value;
+    int          beats;
+
+    source_enable = 1'b0;
+    prepare_stream(1, 2);
+    status_watch_from_idle();
+    write_geometry(1);
+
+    // Commit twice back to back while no voxel is offered
+    sequence_clear();
+    sequence_write_word(ADDRESS_CONTROL, 32'h1);
+    sequence_write_word(ADDRESS_CONTROL, 32'h1);
+    sequence_read_word(ADDRESS_STATUS);
+    sequence_read_word(ADDRESS_CONTROL);
+    sequence_run();
+    check(sequence_error[0] === 1'b0 && sequence_error[1] === 1'b1,
+          $sformatf("two COMMITs back to back end with hresp %b %b, expected OKAY then ERROR", sequence_error[0],
+                    sequence_error[1]));
+    status_commits = 1;
+    check_status_window(sequence_rdata[2], sequence_start_clk[2], sequence_end_clk[2]);
+    check(sequence_error[3] === 1'b0 && sequence_rdata[3] === 32'd0,
+          $sformatf("CONTROL reads %h hresp %b while PENDING", sequence_rdata[3], sequence_error[3]));
+
+    // Poll STATUS through the first section and its readout
+    source_enable = 1'b1;
+    while (sink_section < 2) begin
+      poll_status(4);
+    end
+
+    // Hold the second readout until ACTIVE falls, then write a table entry
+    sink_hold = 1'b1;
+    write_geometry(2);
+    commit_set();
+    status_commits++;
+    while (sections_streamed - status_base_section < 2) begin
+      poll_status(4);
+    end
+    wait_status_clear(STATUS_ACTIVE);
+    poll_status(2);
+    ahb_read_expect(ADDRESS_STATUS, {16'(sections_read), 16'd0} | STATUS_READOUT);
+    value = table_memory[96 * loaded_table_set + 7];
+    ahb_write(table_address(7), ~value, 1'b0);
+    ahb_read_expect(table_address(7), readback_value(table_address(7), ~value));
+    ahb_write(table_address(7), value, 1'b0);
+
+    // Take all but the last three beats, which leaves no read to issue
+    beats = section_slice_beats[2] - 3;
+    pixel_limit = pixel_beats_taken + beats;
+    sink_hold = 1'b0;
+    wait_clk(beats + 40);
+    check(pixel_beats_taken == pixel_limit && pix_valid === 1'b1,
+          $sformatf("%0d of %0d readout beats taken, pix_valid %b", pixel_beats_taken - pixel_limit + beats, beats,
+                    pix_valid));
+    ahb_read_expect(ADDRESS_STATUS, {16'(sections_read), 16'd0});
+    poll_status(2);
+    pixel_limit = -1;
+    wait_readouts(3, 2000);
+    poll_status(2);
+    check_idle(sections_read);
   endtask
 
   task automatic test_ahb();
@@ -1182,6 +1421,13 @@ module saltpan_vrc_tb;
     end
     wait_readouts(section_count, 200000);
     check_idle(section_count);
+
+    note("STATUS around section ends, with the last readout held");
+    check(section_count == 3 && section_level[1] == 3 && section_level[2] == 3 &&
+          section_table_set[1] == loaded_table_set && section_table_set[2] == loaded_table_set,
+          "case has no two short level-3 sections on the loaded tables");
+    check_held_readout();
+    note($sformatf("%0d STATUS reads checked against the streams", status_reads));
   endtask
 
   // Core reset
