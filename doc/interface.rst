@@ -358,7 +358,19 @@ Geometry and sections
        in that cycle also ends with ERROR
    * - COMMIT and a section's first beat
      - Cannot meet: the first beat is taken only while a set is pending, and
-       that set is copied in the same cycle
+       a COMMIT is then refused
+   * - COMMIT near the end of a section, including the cycle of the last
+       flush beat
+     - The COMMIT is decided by PENDING and DEPTH alone. If the core takes
+       it before the cycle of the last flush beat, ``vox_ready`` rises in
+       the cycle after the last flush beat, as for back-to-back sections.
+       Otherwise ``vox_ready`` rises in the second cycle after the core
+       takes it, which is before the COMMIT's OKAY reaches the bus. The
+       flush is never shortened, and no beat of the next section is taken
+       before the COMMIT
+   * - ``vox_valid`` while no set is pending
+     - ``vox_ready`` stays low and no beat is taken. The source may hold the
+       beat for any time
 
 Tables
 ^^^^^^

@@ -85,6 +85,11 @@ was seen to fail once on a copy of the RTL with the fault named.
      - ``ahb``
      - READOUT held while ``pix_valid`` is high, and separately SECTIONS
        counted when the last read returns
+   * - A COMMIT at 15 offsets around the last flush beat, at least one in its
+       cycle, ends with OKAY, keeps the flush, and the next first beat comes
+       at the edge that the interface gives
+     - ``ahb``
+     - A new section started only once ACTIVE has fallen
 
 Project checks
 --------------

@@ -1199,6 +1199,78 @@ module saltpan_vrc_tb;
     check_idle(sections_read);
   endtask
 
+  // Commit the next set around the end of a section
+  // The source holds back the last beats of section 1 and releases them a given number of clk
+  // cycles after an hclk edge, while the COMMIT starts three hclk cycles after that edge. The
+  // core takes the COMMIT about 18 cycles after the edge and the last flush beat comes about 12
+  // cycles after the release, so the delays 0 to 14 move the flush across the COMMIT.
+  int commits_at_flush_end = 0;
+
+  task automatic commit_at_section_end(input int release_delay);
+    longint commit_start;
+    longint commit_end;
+    logic   refused;
+    longint first;
+    longint last;
+    longint flush;
+
+    prepare_stream(1, 2);
+    status_watch_from_idle();
+    source_stop = section_first_beat[2] - 8;
+    source_enable = 1'b1;
+    program_section(1);
+    status_commits++;
+    write_geometry(2);
+    wait_beats(section_beats[1] - 8, 2000);
+    @(posedge hclk);
+    fork
+      begin
+        wait_hclk(2);
+        sequence_clear();
+        sequence_write_word(ADDRESS_CONTROL, 32'h1);
+        sequence_run();
+        refused = sequence_error[0];
+        commit_start = sequence_start_clk[0];
+        commit_end = sequence_end_clk[0];
+      end
+      begin
+        wait_clk(release_delay);
+        source_stop = section_first_beat[3];
+      end
+    join
+    check(refused === 1'b0, $sformatf("COMMIT with release delay %0d ends with hresp %b", release_delay, refused));
+    status_commits++;
+    while (sink_section < 3) begin
+      poll_status(4);
+    end
+    wait_readouts(3, 2000);
+
+    // Check the start of section 2 against the COMMIT and the flush of section 1
+    first = section_first_edge[2];
+    last = section_last_edge[1];
+    flush = section_line_beats[1] + 1;
+    note($sformatf("release delay %0d: COMMIT in cycles %0d to %0d, last beat %0d, next first beat %0d",
+                   release_delay, commit_start, commit_end, last, first));
+
+    // Count the COMMITs taken in the cycle of the last flush beat, which start the section one cycle late
+    if (first == last + flush + 2) begin
+      commits_at_flush_end++;
+    end
+    check(first > commit_start,
+          $sformatf("release delay %0d: first beat at %0d before the COMMIT at %0d", release_delay, first,
+                    commit_start));
+    check(first > last + flush,
+          $sformatf("release delay %0d: first beat at %0d within the flush after %0d", release_delay, first, last));
+    if (commit_end < last) begin
+      check(first == last + flush + 1, $sformatf("release delay %0d: first beat at %0d, expected %0d after the flush",
+                                                 release_delay, first, last + flush + 1));
+    end
+    check(first <= (commit_end - 4 > last + flush + 1 ? commit_end - 4 : last + flush + 1),
+          $sformatf("release delay %0d: first beat at %0d, COMMIT ended at %0d and the flush at %0d", release_delay,
+                    first, commit_end, last + flush));
+    check_idle(sections_read);
+  endtask
+
   task automatic test_ahb();
     logic [31:0] data;
     logic        error;
@@ -1427,6 +1499,13 @@ module saltpan_vrc_tb;
           section_table_set[1] == loaded_table_set && section_table_set[2] == loaded_table_set,
           "case has no two short level-3 sections on the loaded tables");
     check_held_readout();
+
+    note("COMMIT around the end of a section");
+    for (int release_delay = 0; release_delay <= 14; release_delay++) begin
+      commit_at_section_end(release_delay);
+    end
+    check(commits_at_flush_end > 0, "no COMMIT met the last flush beat");
+    note($sformatf("COMMITs that met the last flush beat: %0d", commits_at_flush_end));
     note($sformatf("%0d STATUS reads checked against the streams", status_reads));
   endtask
 
