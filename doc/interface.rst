@@ -143,7 +143,9 @@ of ``clk`` at which ``pix_valid`` and ``pix_ready`` are both high. Once
 ``pix_valid`` is high it stays high, with ``pix_data`` and ``pix_last``
 unchanged, until the beat is taken. ``pix_ready`` may fall at any time,
 including while the readout overlaps the next section. Holding the pixel
-stream back delays the next section's third slice, never its first two.
+stream back never delays the next section's first 2B + N/LANES + 1 beats
+(its first two slices, the first line of the third slice and one beat
+more). The beat after them completes the first composited position.
 
 AHB-Lite slave
 --------------
@@ -402,9 +404,20 @@ Accumulators and readout
 
    * - Case
      - Outcome
+   * - Composite read and write of one ray's accumulator
+     - The compositor reads a ray's accumulator and writes it back three
+       cycles later. The next slice reads that ray at least B cycles later,
+       so after the write. Every pixel beat carries the ray after all D-2
+       composites of its section, at every level and under any gaps and
+       stalls
+   * - Readout read and the section's last composite write
+     - The readout starts in the cycle after the last flush beat has
+       written its ray, so it reads every ray after its last write
    * - Pixel back-pressure during the overlapped readout
-     - The next section's first two slices flow. Its first composited beat
-       waits until every read of the readout is issued
+     - The next section's first 2B + N/LANES + 1 beats flow. The beat that
+       completes its first composited position waits until every read of
+       the readout is issued, so at most the readout's last three beats are
+       still to be taken at the edge that takes it
    * - Readout of a level-0 section followed by short coarse sections
      - Each readout keeps its own level and length. A later section's
        composited beats wait for it, so no ray is overwritten before it is read

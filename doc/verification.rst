@@ -90,6 +90,11 @@ was seen to fail once on a copy of the RTL with the fault named.
        at the edge that the interface gives
      - ``ahb``
      - A new section started only once ACTIVE has fallen
+   * - At most three beats of a readout are untaken at the next section's
+       first composited beat (the bound was 64)
+     - ``level1`` to ``level3``, ``stalls``
+     - The readout's owed flag cleared eight reads early, with every pixel
+       still correct
 
 Project checks
 --------------

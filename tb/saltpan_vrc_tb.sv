@@ -14,7 +14,7 @@ module saltpan_vrc_tb;
   localparam int SEQUENCE_SLOTS = 128;
   localparam int EVENT_SLOTS = 512;
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
-  localparam int READOUT_SLACK = 64;
+  localparam int READOUT_SLACK = 3;
   localparam logic [31:0] SENTINEL = 32'hDEAD_BEEF;
 
   // Register map
