@@ -437,6 +437,9 @@ Resets
      - ``vox_ready`` and ``pix_valid`` fall at once. The section and the
        readout are abandoned. The geometry registers return to zero, no set
        is pending and SECTIONS is 0. The tables keep their contents
+   * - ``rst_n`` falls while a set is pending
+     - The set is dropped. STATUS reads 0 and no voxel beat is taken until
+       the next COMMIT
    * - ``rst_n`` falls during an AHB access
      - The access ends with ERROR, unless the core had already completed it
        and its acknowledge had crossed, in which case it ends with OKAY. An
@@ -453,6 +456,9 @@ Resets
      - Not taken until a geometry set has been committed
    * - ``hresetn`` falls during a section
      - The section, the readout and both streams continue unchanged
+   * - ``hresetn`` falls while a set is pending
+     - The pending set, the geometry registers, STATUS and the tables keep
+       their values, and the set starts its section as usual
    * - ``hresetn`` falls during an AHB access
      - The access ends with the two-cycle ERROR, starting at the next
        ``hclk`` edge. A write in it may or may not take effect, and is never
@@ -461,3 +467,7 @@ Resets
    * - First AHB access after ``hresetn`` rises
      - An access whose address phase lies in the first two ``hclk`` cycles
        after ``hresetn`` rises ends with ERROR. Later accesses complete normally
+   * - Both resets low together
+     - The order of release is free. Accesses follow the row of the reset
+       that rises last: with ``hresetn`` last, the third ``hclk`` cycle after
+       it rises is the first that completes normally

@@ -95,6 +95,18 @@ was seen to fail once on a copy of the RTL with the fault named.
      - ``level1`` to ``level3``, ``stalls``
      - The readout's owed flag cleared eight reads early, with every pixel
        still correct
+   * - A core reset drops a pending set
+     - ``reset_core``
+     - The pending flag without its reset
+   * - A fabric reset keeps a pending set, which then runs its section
+     - ``reset_fabric``
+     - The core register file also reset by the fabric reset
+   * - With ``rst_n`` released before ``hresetn``, an access ends with ERROR in
+       the first ``hclk`` cycle after ``hresetn`` rises and with OKAY in the
+       third
+     - ``reset_fabric``
+     - The ready synchronizer reset by the synchronized fabric reset, which
+       also fails the access in the fourth cycle after a fabric reset alone
 
 Project checks
 --------------

@@ -1709,6 +1709,11 @@ module saltpan_vrc_tb;
     end
     loaded_table_set = -1;
 
+    note("core reset with a set pending");
+    write_geometry(0);
+    commit_set();
+    ahb_read_expect(ADDRESS_STATUS, STATUS_PENDING);
+
     note("AHB accesses while rst_n is low");
     #0.37;
     rst_n = 1'b0;
@@ -1721,6 +1726,7 @@ module saltpan_vrc_tb;
     reset_rise_edge = hclk_cycle;
     check_first_access_refused("rst_n");
     check_after_core_reset();
+    check_stream_blocked();
 
     note("full run after the resets");
     run_after_core_reset(section_count - 1);
@@ -1732,6 +1738,23 @@ module saltpan_vrc_tb;
     #(width_ns);
     hresetn = 1'b1;
     reset_rise_edge = hclk_cycle;
+    check_access_after_fabric_reset(access_edge);
+  endtask
+
+  // Release rst_n while hresetn is still low, then hresetn
+  task automatic both_resets_pulse(input int access_edge);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    #9.7;
+    rst_n = 1'b1;
+    #12.4;
+    hresetn = 1'b1;
+    reset_rise_edge = hclk_cycle;
+    check_access_after_fabric_reset(access_edge);
+  endtask
+
+  // Check an access in a given hclk cycle after hresetn rises
+  task automatic check_access_after_fabric_reset(input int access_edge);
     if (access_edge == 1) begin
       check_first_access_refused("hresetn");
     end else begin
@@ -1819,6 +1842,8 @@ module saltpan_vrc_tb;
     source_enable = 1'b1;
     program_section(0);
     wait_beats(200, 20000);
+    write_geometry(1);
+    commit_set();
 
     note("short fabric reset in mid-section, access in its first cycle");
     #0.33;
@@ -1838,6 +1863,7 @@ module saltpan_vrc_tb;
     fabric_reset_during_access(10, 1'b0, 3.1);
     fabric_reset_during_access(11, 1'b0, 6.7);
     check(section_first_edge[0] > 0 && source_index < section_first_beat[1], "section 0 ended before the fabric resets");
+    ahb_read_expect(ADDRESS_STATUS, STATUS_ACTIVE | STATUS_PENDING);
 
     note("fabric reset during the readout");
     wait_beats(section_beats[0], 20000);
@@ -1860,11 +1886,20 @@ module saltpan_vrc_tb;
     end
     check(breaks == 0, $sformatf("readout paused %0d times across a fabric reset", breaks));
 
-    for (int k = 1; k < section_count; k++) begin
+    // Run section 1 on the set committed before the fabric resets
+    for (int k = 2; k < section_count; k++) begin
       program_section(k);
     end
     wait_readouts(section_count, 200000);
     check_idle(section_count);
+
+    note("both resets, rst_n released before hresetn, access in the first and the third cycle");
+    #0.29;
+    both_resets_pulse(1);
+    #0.61;
+    both_resets_pulse(3);
+    check_after_core_reset();
+    check_stream_blocked();
   endtask
 
   // Watchdog
