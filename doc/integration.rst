@@ -367,7 +367,8 @@ Open items
 - Setup at SS closes with little margin: +1.7 ps in run
   ``005-first-signoff`` and +1.1 ps in the flow's own timing of run
   ``006-row-under-keep-out``.
-- The chain lengths of the routed design are not recorded yet.
+- The chain lengths of the routed design are not recorded yet, and no run
+  in the table of runs records the hand-off views.
 - The SRAM figures are estimates, and the SRAM layout is not part of the
   block.
 - ``ahb_htrans[0]`` and ``ahb_hwdata[31:27]`` are not read.
