@@ -10,6 +10,47 @@ set_propagated_clock [all_clocks]
 # Free scan_en again, as after the floorplan, so that shift paths get hold repair
 unset_case_analysis [get_ports scan_en]
 
+# Clock the accumulator memories one tree level earlier
+# Their read data starts the compositor's products (stage 22), the longest paths
+# on the built tree, while their address and write-data inputs keep about 90 ps of
+# setup slack. Each memory's clock gate moves from its leaf net to the net that
+# feeds the leaf buffer, which gains that buffer's delay of about 30 ps.
+set block [ord::get_db_block]
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set advanced 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![string match -nocase *accum* [$inst getName]]} {
+    continue
+  }
+  set gate [net_driver [[$inst findITerm clk] getNet]]
+  while {$gate ne "" && [string match BUF* [[$gate getMaster] getName]]} {
+    set gate [net_driver [[$gate findITerm A] getNet]]
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    utl::error FLW 961 "Memory [$inst getName] has no clock gate behind its clock buffers"
+  }
+  set gate_clock [$gate findITerm CLK]
+  set leaf_buffer [net_driver [$gate_clock getNet]]
+  if {$leaf_buffer eq "" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+    utl::error FLW 962 "Clock gate [$gate getName] has no leaf buffer"
+  }
+  set upper_net [[$leaf_buffer findITerm A] getNet]
+  $gate_clock disconnect
+  $gate_clock connect $upper_net
+  puts "Clock tree: [$gate getName] moved from [$leaf_buffer getName]'s output to [$upper_net getName]"
+  incr advanced
+}
+if {$advanced != 4} {
+  utl::error FLW 963 "Expected 4 accumulator memory clock gates, moved $advanced"
+}
+
 # Repair setup and hold at both corners, then legalize
 estimate_parasitics -placement
 repair_timing_helper
@@ -20,7 +61,6 @@ estimate_parasitics -placement
 # Keep the cells at the data ports from here on
 # Sign-off wants a buffer or inverter between each port and the logic, and the
 # repairs after the tree may fold a port's inverter into the gate behind it.
-set block [ord::get_db_block]
 set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
 set kept 0
 foreach bterm [$block getBTerms] {
