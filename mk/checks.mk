@@ -65,6 +65,12 @@ checks-selftest:
 	$(call bad_input,scan_cut,scan_cut.v) tclsh scripts/make_bad_inputs.tcl
 	$(call bad_input,scan_enable,scan_enable.v) tclsh scripts/make_bad_inputs.tcl
 	$(call bad_input,keepout_margin,keepout_margin.def) openroad -no_splash -exit scripts/make_bad_inputs.tcl
+	$(call bad_input,handoff_keepout,keepout.lef) BAD_VIEW=$(HANDOFF_LEF) tclsh scripts/make_bad_inputs.tcl
+	$(call bad_input,handoff_liberty,truncated.lib) BAD_VIEW=$(HANDOFF_DIR)/saltpan_vrc_SS.lib tclsh scripts/make_bad_inputs.tcl
+	$(call bad_input,handoff_netlist,short.v) BAD_VIEW=$(HANDOFF_NETLIST) tclsh scripts/make_bad_inputs.tcl
+	$(call bad_input,handoff_spef,renamed.spef) BAD_VIEW=$(HANDOFF_DIR)/saltpan_vrc_SS.spef tclsh scripts/make_bad_inputs.tcl
+	$(call bad_input,handoff_sdc,unmatched.sdc) BAD_VIEW=$(HANDOFF_DIR)/func.sdc tclsh scripts/make_bad_inputs.tcl
+	rm -f $(BAD_DIR)/missing.gds
 	@failed=""; \
 	expect_fail() { name=$$1; reason=$$2; shift 2; \
 		if "$$@" > $(BAD_DIR)/$$name.log 2>&1; then \
@@ -86,5 +92,17 @@ checks-selftest:
 		env $(call check_scan,$(BAD_DIR)/scan_enable.v,$(BAD_DIR)/scan); \
 	expect_fail keepout_margin 'FAIL  no M1 to M7 shape in the keep-out \([1-9]' \
 		env $(call check_floorplan,$(BAD_DIR)/keepout_margin.def,1); \
+	expect_fail handoff_keepout 'lef: [1-9][0-9]* shapes on M1 to M7 in the keep-out' \
+		env $(call check_view,lef,$(BAD_DIR)/keepout.lef); \
+	expect_fail handoff_liberty 'liberty: read_liberty reported [1-9][0-9]* errors' \
+		env $(call check_view,liberty,$(BAD_DIR)/truncated.lib); \
+	expect_fail handoff_netlist 'netlist: the netlist has [0-9]+ instances, not' \
+		env $(call check_view,netlist,$(BAD_DIR)/short.v,HANDOFF_LOGIC_ONLY=1); \
+	expect_fail handoff_spef 'spef: [1-9][0-9]* names of the SPEF not found' \
+		env $(call check_view,spef,$(BAD_DIR)/renamed.spef); \
+	expect_fail handoff_sdc 'sdc: [1-9][0-9]* objects not found' \
+		env $(call check_view,sdc,$(BAD_DIR)/unmatched.sdc); \
+	expect_fail handoff_missing 'gds: .* is missing' \
+		env $(call check_gds,$(BAD_DIR)/missing.gds); \
 	if [ -n "$$failed" ]; then echo "checks-selftest: FAIL:$$failed"; exit 1; fi; \
 	echo "checks-selftest: PASS"

@@ -110,6 +110,44 @@ switch -- $kind {
     puts "Bad input: one M5 VDD shape at ([expr {double($x) / $dbu}] [expr {double($y) / $dbu}]) in the keep-out's east margin"
     write_def $output
   }
+  handoff_keepout {
+    # Put an M3 obstruction of the abstract into the keep-out
+    set text [read_text $::env(BAD_VIEW)]
+    regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $text -> width height
+    set rect [format "RECT %.3f %.3f %.3f %.3f ;" [expr {$width - 10}] [expr {$height - 10}] \
+      [expr {$width - 5}] [expr {$height - 5}]]
+    regexp -indices -start [string first "  OBS" $text] {\n\s*LAYER M3 ;} $text range
+    set text [string replace $text [lindex $range 1] [lindex $range 1] ";\n      $rect"]
+    puts "Bad input: $rect on M3 in the abstract"
+    write_text $output $text
+  }
+  handoff_liberty {
+    # Cut a timing model off halfway
+    set text [read_text $::env(BAD_VIEW)]
+    write_text $output [string range $text 0 [expr {[string length $text] / 2}]]
+    puts "Bad input: the model cut off after [expr {[string length $text] / 2}] characters"
+  }
+  handoff_netlist {
+    # Drop the first cell instance from the netlist
+    set text [read_text $::env(BAD_VIEW)]
+    regexp -indices {\n [A-Za-z0-9_]+_ASAP7_75t_[A-Z]+ [^;]*;} $text range
+    puts "Bad input: dropped [string trim [string range $text {*}$range]]"
+    write_text $output [string replace $text {*}$range]
+  }
+  handoff_spef {
+    # Rename the first net of the SPEF's name map to one the netlist lacks
+    set text [read_text $::env(BAD_VIEW)]
+    regexp -indices {\*NAME_MAP\s+\*1 (\S+)} $text -> range
+    puts "Bad input: net [string range $text {*}$range] renamed no_such_net"
+    write_text $output [string replace $text {*}$range no_such_net]
+  }
+  handoff_sdc {
+    # Load a port that the block does not have
+    set text [read_text $::env(BAD_VIEW)]
+    append text "\nset_load 1.0 \[get_ports no_such_port\]\n"
+    puts "Bad input: a load on the missing port no_such_port"
+    write_text $output $text
+  }
   default {
     puts "Bad input: unknown kind $kind"
     exit 1
