@@ -338,6 +338,54 @@ Run ``005-first-signoff`` met setup with +1.7 ps at SS, +110.1 ps at TT and
 mode. Hold was met with +22.7, +12.9 and +6.6 ps at SS, TT and FF, in both
 modes.
 
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff/`` and reads each one
+back in a fresh session. It ends with ``handoff: PASS`` only when every view
+reads back, and otherwise names each view that failed. ``HANDOFF_ODB``,
+``HANDOFF_FLOW_GDS`` and ``HANDOFF_DIR`` point it at another routed database
+and folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Read-back check
+   * - ``saltpan_vrc.gds``
+     - The flow's GDS, with the SRAM layout merged in where you name it in
+       ``HANDOFF_SRAM_GDS``
+     - One top cell ``saltpan_vrc`` that spans the die, every SRAM instance
+       of the routed database, and no empty cell
+   * - ``saltpan_vrc.lef``
+     - Abstract at the die's size, with every used layer blocked and the
+       keep-out cut out of M1 to M7
+     - Size of the die, each pin on the layer and edge of the routed
+       database, supply pins on M9 alone, and no obstruction or pin on M1 to
+       M7 in the keep-out
+   * - ``saltpan_vrc_SS.lib``, ``saltpan_vrc_TT.lib``, ``saltpan_vrc_FF.lib``
+     - Timing models
+     - Every signal pin, with setup, hold and clock-to-output arcs
+   * - ``saltpan_vrc.v``, ``saltpan_vrc_physical.v``
+     - Netlist without, and with, the fillers, taps and supply connections
+     - Links against the SS Liberty with the instance count of the routed
+       database and a timing view for every logic cell
+   * - ``saltpan_vrc_SS.spef``, ``saltpan_vrc_TT.spef``,
+       ``saltpan_vrc_FF.spef``
+     - Extracted parasitics
+     - No name that the netlist lacks, and every driver with loads annotated
+   * - ``func.sdc``, ``shift.sdc``
+     - Constraints of both modes
+     - No object that the netlist lacks
+
+The kit ships no SRAM layout, so the GDS check fails, and with it
+``make handoff``, until you name the SRAMs' GDS. ``make stage-report``
+writes two tables beside the views from the same database at SS:
+``stage_table.txt`` with each arithmetic stage's endpoints, failing
+endpoints, worst slack and worst path, and ``fanout_table.txt`` with the
+datapath register fanout against the specification's limit of 24 sinks.
+
 Estimates
 ---------
 
