@@ -69,8 +69,8 @@ check {abs($die_ratio - 1.5) < 0.015} [format "die aspect %.3f is 1.5:1" $die_ra
 check {abs($core_ratio - 1.5) < 0.015} [format "core aspect %.3f is 1.5:1" $core_ratio]
 
 # Check the keep-out at the die's north-east corner
-# The square is a fifth of the die height on a side. A placed DEF must carry the
-# blockages over it; a final DEF holds none, so only its contents are judged there.
+# The square is a fifth of the die height on a side. The final DEF keeps the
+# placement blockage but not the routing blockages, so there only its shapes count.
 puts "Keep-out"
 set final_design [expr {[info exists ::env(CHECK_FINAL)] && $::env(CHECK_FINAL) eq "1"}]
 set side [expr {int(ceil([$die dy] / 5.0))}]
@@ -85,16 +85,16 @@ proc overlaps {lx ly ux uy area} {
   lassign $area area_lx area_ly area_ux area_uy
   return [expr {$lx < $area_ux && $ux > $area_lx && $ly < $area_uy && $uy > $area_ly}]
 }
-if {$final_design && [llength [$block getBlockages]] == 0 && [llength [$block getObstructions]] == 0} {
-  puts "  note  final DEF without blockages: placement and routing blockages not judged"
-} else {
-  set placement_blocked 0
-  foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft] && [covers [$blockage getBBox] $keepout]} {
-      set placement_blocked 1
-    }
+set placement_blocked 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [covers [$blockage getBBox] $keepout]} {
+    set placement_blocked 1
   }
-  check $placement_blocked "a placement blockage covers the keep-out"
+}
+check $placement_blocked "a placement blockage covers the keep-out"
+if {$final_design && [llength [$block getObstructions]] == 0} {
+  puts "  note  the final DEF holds no routing blockages, so only its shapes are judged"
+} else {
   foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
     set routing_blocked 0
     foreach obstruction [$block getObstructions] {
@@ -136,9 +136,17 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    set box [$wire getBBox]
-    if {$box ne "NULL" && [overlaps [$box xMin] [$box yMin] [$box xMax] [$box yMax] $keepout]} {
-      incr shapes
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set box [$path_shape cget -shape]
+        if {[overlaps [$box xMin] [$box yMin] [$box xMax] [$box yMax] $keepout]} {
+          incr shapes
+        }
+      }
     }
   }
 }
@@ -162,6 +170,9 @@ set cell_area 0.0
 set memory_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master isFiller] || [string match FILLER* [$master getName]]} {
+    continue
+  }
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
   if {[$master isBlock]} {
     set memory_area [expr {$memory_area + $area}]
