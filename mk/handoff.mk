@@ -2,7 +2,7 @@
 
 HANDOFF_ODB ?= $(LAYOUT_RESULTS)/6_final.odb
 HANDOFF_FLOW_GDS ?= $(LAYOUT_WORK)/final.gds
-HANDOFF_SRAM_GDS ?=
+HANDOFF_SRAM_GDS ?= $(HANDOFF_DIR)/work/fakeram_256x128_abstract.gds
 HANDOFF_DIR ?= $(CURDIR)/build/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_RECORD = $(HANDOFF_WORK)/record.txt
@@ -36,9 +36,17 @@ $(HANDOFF_WORK)/saltpan_vrc_raw.lef $(HANDOFF_RECORD) &: $(HANDOFF_ODB) $(HANDOF
 $(HANDOFF_LEF): $(HANDOFF_WORK)/saltpan_vrc_raw.lef $(HANDOFF_SCRIPTS)/cut_keepout.tcl $(HANDOFF_SCRIPTS)/common.tcl
 	FLOW_HOME=$(FLOW_HOME) HANDOFF_RAW_LEF=$< HANDOFF_LEF=$@ tclsh $(HANDOFF_SCRIPTS)/cut_keepout.tcl
 
-# Copy the flow's GDS, which KLayout has merged with the standard cells
-# The kit ships no layout for the SRAMs, so the flow leaves their cells empty.
-# Name the SRAMs' GDS in HANDOFF_SRAM_GDS to merge it into the copy.
+# Draw the SRAM's abstract layout from its LEF
+# The kit ships no layout for the SRAM, so the hand-off GDS carries its outline
+# and pins only. Name the memory's own GDS in HANDOFF_SRAM_GDS to merge that instead.
+$(HANDOFF_DIR)/work/fakeram_256x128_abstract.gds: $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+		$(HANDOFF_SCRIPTS)/sram_abstract_gds.py
+	mkdir -p $(@D)
+	HANDOFF_TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef HANDOFF_SRAM_LEF=$< \
+		HANDOFF_SRAM_ABSTRACT=$@ $(PYTHON_EXE) $(HANDOFF_SCRIPTS)/sram_abstract_gds.py
+
+# Merge the SRAM layout into the flow's GDS, which KLayout has merged with the
+# standard cells and which leaves the SRAM cells empty
 $(HANDOFF_GDS): $(HANDOFF_FLOW_GDS) $(HANDOFF_SRAM_GDS) $(HANDOFF_SCRIPTS)/merge_gds.py
 	mkdir -p $(@D)
 	$(if $(HANDOFF_SRAM_GDS),HANDOFF_FLOW_GDS=$< HANDOFF_SRAM_GDS="$(HANDOFF_SRAM_GDS)" HANDOFF_GDS=$@ \

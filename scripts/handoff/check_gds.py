@@ -26,11 +26,14 @@ def read_record(path):
                 die = [float(value) for value in words[1:5]]
             elif words and words[0] == "macro":
                 macros[words[1]] = int(words[2])
+            elif words and words[0] == "macro_box":
+                boxes.append((words[1], [float(value) for value in words[2:6]]))
     if die is None:
         fail(f"the record {path} has no die line")
     return die, macros
 
 
+boxes = []
 gds_file = os.environ["HANDOFF_FILE"]
 top_name = os.environ.get("HANDOFF_TOP", "saltpan_vrc")
 if not os.path.exists(gds_file):
@@ -73,6 +76,18 @@ for name, count in sorted(macros.items()):
         fail(f"{name} is placed {placed.get(name, 0)} times, not {count}")
     if cell.is_empty() or cell.bbox().empty():
         fail(f"{name} is empty: no layout was merged for it")
+
+# Check that each SRAM instance covers its placement
+placed_boxes = sorted((instance.cell.name, round(instance.dbbox().left, 3), round(instance.dbbox().bottom, 3),
+                       round(instance.dbbox().right, 3), round(instance.dbbox().top, 3))
+                      for instance in top.each_inst() if instance.cell.name in macros)
+expected_boxes = sorted((name, *[round(value, 3) for value in box]) for name, box in boxes)
+if not expected_boxes:
+    fail("the record lists no SRAM placement")
+if placed_boxes != expected_boxes:
+    wrong = [box for box in placed_boxes if box not in expected_boxes]
+    fail(f"{len(wrong)} SRAM instances off their placement, such as {wrong[:2]}")
+note(f"{len(placed_boxes)} SRAM instances on their placements")
 
 # Check that no other cell under the top is empty
 empty = [layout.cell(index).name for index in top.called_cells() if layout.cell(index).is_empty()]

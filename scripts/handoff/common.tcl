@@ -67,6 +67,7 @@ proc read_record {path} {
       instances { dict set record instances [lindex $line 1] }
       physical { dict set record physical [lindex $line 1] }
       macro { dict set record macros [lindex $line 1] [lindex $line 2] }
+      macro_box { dict lappend record macro_boxes [lrange $line 1 5] }
       pin { dict set record pins [lindex $line 1] [lrange $line 2 4] }
       default { close $channel; error "unparsed record line: $line" }
     }

@@ -17,6 +17,7 @@ proc microns {value} {
 }
 set physical 0
 set macros {}
+set macro_boxes {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} {
@@ -24,6 +25,9 @@ foreach inst [$block getInsts] {
   }
   if {[$master isBlock]} {
     dict incr macros [$master getName]
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$master getName] [microns [$box xMin]] [microns [$box yMin]] \
+      [microns [$box xMax]] [microns [$box yMax]]]
   }
 }
 set channel [open $::env(HANDOFF_RECORD) w]
@@ -32,6 +36,9 @@ puts $channel "instances [llength [$block getInsts]]"
 puts $channel "physical $physical"
 dict for {name count} $macros {
   puts $channel "macro $name $count"
+}
+foreach box $macro_boxes {
+  puts $channel "macro_box [join $box]"
 }
 foreach bterm [$block getBTerms] {
   set layers {}
