@@ -73,3 +73,21 @@ instance count adds taps and the twelve SRAMs.
      - 0 router violations
      - not counted
      - not counted
+   * - ``007-keep-out-at-die-corner``
+     - whole sign-off run
+     - +9.3 (sign-off)
+     - 0
+     - +8.1 at FF, both modes
+     - 0
+     - 0 judged markers
+     - 84,465
+     - 12,633
+   * - ``008-accumulator-clock-advance``
+     - detailed routing
+     - +16.2 (flow)
+     - 0
+     - +8.5 at FF, both modes
+     - 0
+     - 0 router violations
+     - 83,400
+     - 12,577
