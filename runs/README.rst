@@ -91,3 +91,12 @@ instance count adds taps and the twelve SRAMs.
      - 0 router violations
      - 83,400
      - 12,577
+   * - ``009-clean-signoff``
+     - whole sign-off from a clean checkout
+     - +18.0 (sign-off)
+     - 0
+     - +7.7 at FF (func), +5.6 at FF (shift)
+     - 0
+     - 0 judged markers
+     - 83,400
+     - 12,577
