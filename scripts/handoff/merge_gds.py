@@ -26,23 +26,5 @@ for path in os.environ["HANDOFF_SRAM_GDS"].split():
 
 print(f"Handoff: cells given a layout: {' '.join(filled) if filled else 'none'}")
 
-# Move each filled cell's instances so that their lower-left corner is the placement
-# The flow streamed them while the cells were empty, so a mirrored instance stands
-# one cell width west of its place once the cell has a layout.
-for name in filled:
-    cell = layout.cell(name)
-    moved = 0
-    for parent_index in cell.each_parent_cell():
-        parent = layout.cell(parent_index)
-        for instance in parent.each_inst():
-            if instance.cell_index != cell.cell_index():
-                continue
-            transform = instance.trans
-            box = cell.bbox().transformed(transform)
-            shift = db.Vector(transform.disp.x - box.left, transform.disp.y - box.bottom)
-            if shift.x != 0 or shift.y != 0:
-                instance.trans = db.Trans(shift) * transform
-                moved += 1
-    print(f"Handoff: {name}: {moved} mirrored or rotated instances moved onto their placement")
 layout.write(os.environ["HANDOFF_GDS"])
 print(f"Handoff: wrote {os.environ['HANDOFF_GDS']}")
