@@ -5,16 +5,16 @@ Saltpan-VRC reaches you as one hard block, ``saltpan_vrc``, in ASAP7. It
 takes four voxels per ``clk`` cycle from the volume store on its west edge,
 sends finished rays to the warp unit on its east edge, and is programmed
 over an AHB-Lite slave on its south edge. Inside it holds about 84,000
-standard cells and twelve 256 x 128 SRAMs (84,359 cells, 6,281 taps and 12
-SRAMs in run ``005-first-signoff``). This guide gives what you need to place
+standard cells and twelve 256 x 128 SRAMs (83,400 cells and 12
+SRAMs in run ``009-clean-signoff``). This guide gives what you need to place
 the block, connect it, time it and bring it up. The port behaviour and the
 register map are in the Saltpan-VRC interface, the arithmetic in the
 Saltpan-VRC specification.
 
 Every measured figure below names the run that produced it, as listed in
 the table of runs, and every rule value names the document that sets it.
-The block is not signed off yet (see Open items), so a later closure run
-will replace some of these figures.
+The block is signed off: the whole sign-off run of ``009-clean-signoff``
+gave SIGNOFF PASS, and the project's checks passed on the final design.
 
 Outline and keep-out
 --------------------
@@ -48,19 +48,18 @@ M1 to M7 inside the square, and must leave M8 and M9 to the block's mesh.
        corner, margins included
      - specification, Floorplan and clocking
 
-The layouts recorded so far (runs ``004-tier-merge-and-routing`` to
-``006-row-under-keep-out``) were built when the keep-out was a square of
-34.56 um at the core's corner. The floorplan now blocks the whole square of
-35.424 um from the die's corner, and the floorplan check tests it on the
-placed and on the final layout, but no recorded run holds such a layout yet.
-The closure run will confirm it.
+Runs ``004-tier-merge-and-routing`` to ``006-row-under-keep-out`` were built
+with a keep-out of 34.56 um at the core's corner. From run
+``007-keep-out-at-die-corner`` on, the floorplan blocks the whole square of
+35.424 um from the die's corner, and in run ``009-clean-signoff`` the
+floorplan check found no cell, pin or M1 to M7 shape in it on the final DEF.
 
-.. image:: ../runs/images/004-routed.png
+.. image:: ../runs/images/009-routed.png
    :width: 600
 
-The picture is the routed layout of run ``004-tier-merge-and-routing``: the
-slice memories in two tiers at the west, the accumulator memories against
-the east edge below the keep-out, and the convolver lanes between them.
+The picture is the routed layout of run ``009-clean-signoff``: the slice
+memories in two tiers at the west, the accumulator memories against the east
+edge below the keep-out, and the convolver lanes between them.
 
 Pins
 ----
@@ -143,10 +142,13 @@ The test clock mux selects ``clk`` for the fabric half when ``test_mode`` is
 ``test_mode`` can cut an ``hclk`` pulse short. Change ``test_mode`` only
 while both resets are asserted.
 
-The ``clk`` tree of run ``005-first-signoff`` has an insertion delay of
-290 ps at SS, 22.1 ps of skew, 12.1 ps of skew among the registers on port
-paths and a worst clock-pin slew of 38.6 ps. The memories hang on the
-register tree behind their clock gates.
+The ``clk`` tree of run ``009-clean-signoff`` reaches the registers at a
+mean of 316.8 ps after the ``clk`` pin at SS, with 20.9 ps of skew, 11.7 ps
+of skew among the registers on port paths and a worst clock-pin slew of
+39.5 ps at TT. The memories hang on the register tree behind their clock
+gates, and the accumulator memories' gates one level above the leaves, so
+that their read data comes about 30 ps earlier (run
+``008-accumulator-clock-advance``).
 
 Resets
 ------
@@ -228,17 +230,15 @@ once. Hold both high while you shift.
      - 16
      - specification
    * - Flops per chain
-     - 937 or 938 on the placed design
-     - run ``003-placement``
+     - 963 or 964, 15,415 in all, on the final netlist
+     - run ``009-clean-signoff``
    * - Shift clock
      - 10 ns on ``clk``, with 1.25 ns port budgets in the ``shift``
        constraints
      - constraints of the ``shift`` mode
 
-Run ``005-first-signoff`` does not record the chain lengths, so the last
-recorded figure is that of the placed design of run ``003-placement``. The
-RTL changed after it (run ``004-tier-merge-and-routing``), the routed design
-has more flops, and the closure run will record its chain lengths.
+The scan check traced every chain and shifted through it on the final
+netlist of run ``009-clean-signoff``.
 
 In the RTL, ``scan_out`` is tied to 0. The chains exist only in the layout's
 netlist, so simulate scan on that netlist.
@@ -271,15 +271,14 @@ grid is:
      - Mesh, with the supply pins on M9
      - 1.6 um at 21.6 um
 
-Connect your grid to every M9 strap. The block's own static drop in the
-latest recorded run is 1.14% on VDD (7.97 mV) and 1.13% on VSS (7.92 mV),
-against the specification's limit of 3% for each rail (run
-``006-row-under-keep-out``). That analysis fed each net at its M9 pins as
-an ideal source. The drop of your grid up to those straps adds to the block's own,
-so you must budget the two together, for each rail.
+Connect your grid to every M9 strap. The block's own static drop in run
+``009-clean-signoff`` is 1.14% on VDD (7.99 mV) and 1.09% on VSS (7.62 mV),
+against the specification's limit of 3% for each rail. That analysis fed
+each net at its M9 pins as an ideal source. The drop of your grid up to
+those straps adds to the block's own, so you must budget the two together, for each rail.
 
-Power on the workload is 101.9 mW (run ``006-row-under-keep-out``). In run
-``005-first-signoff`` it was 101.3 mW, of which the SRAMs gave 50.8 mW.
+Power on the workload is 101.5 mW at TT (run ``009-clean-signoff``), of
+which the SRAM models give 50.8 mW.
 
 Timing models and constraints
 -----------------------------
@@ -326,17 +325,18 @@ An input budget of 300 ps means that your logic may take 300 ps from the
 block's mean register clock arrival to the block's pin. An output budget of
 267 ps means that the block leaves your logic 267 ps from its pin to the
 next mean arrival. Clock your neighbouring registers at about the block's
-mean register arrival, 290 ps after the ``clk`` pin at SS (run
-``005-first-signoff``), to get those budgets. The Liberty arcs count from
+mean register arrival, 317 ps after the ``clk`` pin at SS (run
+``009-clean-signoff``), to get those budgets. The Liberty arcs count from
 the ``clk`` pin and include the block's tree. ``rst_n`` and ``hresetn`` are
 asynchronous, bounded to 667 ps from the pin with no hold check. In the
 functional mode ``test_mode`` and ``scan_en`` are held at 0, and the scan
 ports are bounded to 667 ps without a clock.
 
-Run ``005-first-signoff`` met setup with +1.7 ps at SS, +110.1 ps at TT and
-+167.9 ps at FF in the functional mode, and +7,177 ps in the ``shift``
-mode. Hold was met with +22.7, +12.9 and +6.6 ps at SS, TT and FF, in both
-modes.
+Run ``009-clean-signoff`` met setup with +18.0 ps at SS, +122.8 ps at TT
+and +168.7 ps at FF in the functional mode, and +7,687 ps at SS in the
+``shift`` mode. Hold was met with +19.1, +15.6 and +7.7 ps at SS, TT and FF
+in the functional mode, and +19.1, +11.8 and +5.6 ps in the ``shift``
+mode.
 
 Hand-off views
 --------------
@@ -354,10 +354,11 @@ and folder.
      - Content
      - Read-back check
    * - ``saltpan_vrc.gds``
-     - The flow's GDS, with the SRAM layout merged in where you name it in
+     - The flow's GDS, merged with an abstract of the SRAM drawn from its
+       LEF (outline and pins), or with the SRAM layout that you name in
        ``HANDOFF_SRAM_GDS``
      - One top cell ``saltpan_vrc`` that spans the die, every SRAM instance
-       of the routed database, and no empty cell
+       of the routed database on its placement, and no empty cell
    * - ``saltpan_vrc.lef``
      - Abstract at the die's size, with every used layer blocked and the
        keep-out cut out of M1 to M7
@@ -379,8 +380,10 @@ and folder.
      - Constraints of both modes
      - No object that the netlist lacks
 
-The kit ships no SRAM layout, so the GDS check fails, and with it
-``make handoff``, until you name the SRAMs' GDS. ``make stage-report``
+The kit ships no SRAM layout, so the GDS carries each SRAM as an abstract
+of its outline and pins, drawn from its LEF, with no memory array. Replace
+it with the memory's own layout, or name that layout in
+``HANDOFF_SRAM_GDS``. ``make stage-report``
 writes two tables beside the views from the same database at SS:
 ``stage_table.txt`` with each arithmetic stage's endpoints, failing
 endpoints, worst slack and worst path, and ``fanout_table.txt`` with the
@@ -398,25 +401,18 @@ rest on estimates:
 - SRAM timing. Every corner's timing uses the typical view with a 10%
   derate in place of corner views, so the SRAM arcs in the SS and FF models,
   and the slack of paths through the memories, are estimates.
-- Layout. The GDS holds empty cells for the SRAMs unless their layout is
-  merged. ``make handoff`` merges one when you name it.
+- Layout. The GDS holds the SRAMs' LEF abstracts, outline and pins only,
+  unless you name their layout for ``make handoff``.
 
 Open items
 ----------
 
-- The block is not signed off. The last whole sign-off run
-  (``005-first-signoff``) failed three checks. The unread AHB inputs have
-  since been listed with their reason, and the VSS drop was brought from
-  3.15% to 1.13% (run ``006-row-under-keep-out``). Both passed when run
-  alone. The record of figures is still incomplete, and the whole run has
-  not been repeated.
-- No recorded layout has the keep-out of 35.424 um from the die's corner
-  (see Outline and keep-out).
-- Setup at SS closes with little margin: +1.7 ps in run
-  ``005-first-signoff`` and +1.1 ps in the flow's own timing of run
-  ``006-row-under-keep-out``.
-- The chain lengths of the routed design are not recorded yet, and no run
-  in the table of runs records the hand-off views.
+- No sign-off item is open. The views of release 1.0 and their read-back
+  are recorded in run ``010-release-1.0``.
+- Setup at SS closes by +18.0 ps and hold at FF by +5.6 ps (run
+  ``009-clean-signoff``). The worst setup paths are the compositor's
+  products from the accumulator memories and the convolver products from
+  the tap copies, all within 4 ps of each other, and bound by logic depth.
 - The SRAM figures are estimates, and the SRAM layout is not part of the
   block.
 - ``ahb_htrans[0]`` and ``ahb_hwdata[31:27]`` are not read.

@@ -6,50 +6,51 @@ a multiresolution volume store, resamples them with a separable three-tap
 convolution at one of four resolution levels, composites the samples front
 to back into 4,096 ray accumulators, and streams the finished rays to the
 warp unit. It is one flat block, `saltpan_vrc`, in ASAP7 at 1.5 GHz, with
-twelve 256 x 128 SRAMs and about 84,000 placed cells.
+twelve 256 x 128 SRAMs and 83,400 placed cells.
 
-![Routed layout](runs/images/004-routed.png)
+![Routed layout of release 1.0](runs/images/009-routed-small.png)
 
-The picture shows the routed design of run `004-tier-merge-and-routing`:
-the slice memories in two tiers at the west, the accumulators below the
-corner keep-out at the east, and the convolver lanes between them.
+The picture shows the routed design of run `009-clean-signoff`: the slice
+memories in two tiers at the west, the accumulators against the east edge
+below the keep-out at the north-east corner, and the convolver lanes
+between them.
 
 ## Status
 
-The design is not signed off. The last whole run of the `signoff` command
-(run `005-first-signoff`) gave SIGNOFF FAIL, with 26 checks passed and
-three failed. Two of the three have been answered since and passed when
-run alone: the unread AHB inputs are listed with their reason, and an empty
-row under the keep-out brought the VSS drop from 3.15% to 1.13% (run
-`006-row-under-keep-out`). The record of figures stays open in
-`signoff/pending`, and the whole run has not been repeated. RTL freeze is
-declared below. The figures come from the routed database of run `004` and
-the whole sign-off run `005`, on the RTL of commit `b87884c`, except where
-run `006` is named.
+The design is signed off. `make signoff` on a clean checkout of commit
+`f435f58` gave SIGNOFF PASS (28 checks passed, the others not applicable)
+and passed the project's checks on the final design (run
+`009-clean-signoff`). Every figure below comes from run `009` unless
+another run is named. `signoff/pending` is empty. Release 1.0 is the commit
+tagged `v1.0`.
 
 | Target (requirements) | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | met at 667 ps | +1.7 ps (func), +7,177 ps (shift) | `005` |
-| Hold at SS and FF | met | +22.7 ps at SS, +6.6 ps at FF, both modes | `005` |
-| Voxel input delay | 300 ps | in `constraints/func.sdc`, sign-off sdc check passes | `005` |
-| Pixel output delay | 267 ps | in `constraints/func.sdc`, sign-off sdc check passes | `005` |
-| AHB and scan delays | 1.25 ns | in the SDC of both modes, sign-off sdc check passes | `005` |
-| Outline | 1.5:1 at 64% starting use | die 265.68 x 177.12 um, core 259.2 x 172.8 um | `003` |
-| Keep-out | square, side one fifth of the height, north-east | 34.56 um at the core corner, no cells, M1 to M7 blocked | `004` |
-| Signal layers | M1 to M7, M8 and M9 power only | no net above M7 | `005` |
-| Static IR drop | within 3% per rail | VDD 1.14%, VSS 1.13% (run `005` had 3.15% on VSS) | `006` |
-| SLVT share | at most 35% of cells | 16.8% of 84,359 cells | `004`, `make check-vt` |
-| Latency | at most 23 cycles, the same at every level | exactly 23 at levels 0 to 3, RTL and final netlist | `make latency` |
-| Fanout of datapath registers | at most 24 sinks | 19 on the routed design | `004`, `make check-fanout` |
-| Stage balance | arithmetic stages within 133 ps, routed | 130.5 ps | `004`, `make check-stage-balance` |
-| Throughput | one level-0 slice per 1,024 cycles at four lanes | `FIGURE slice_cycles 1024`, ratio 1.0 | `005` |
-| Size | about 85,000 placed instances | 84,359 cells, 6,281 taps, 12 SRAMs | `005` |
-| Bit-exact results | against the C model | twelve bench runs pass, RTL and both netlists | `005` |
-| Scan | 16 balanced chains | 16 chains of 963 or 964 flops shift | `make check-scan` |
-| DRC and LVS | no error beyond a stock block's | 0 judged DRC markers, LVS clean | `005` |
-| Power | estimate | 101.3 mW on the workload, 50.8 mW of it the SRAM models | `005` |
+| Core clock, setup at SS with 5% OCV and 20 ps uncertainty | met at 667 ps | +18.0 ps (func), +7,687 ps (shift); TT +122.8 ps, FF +168.7 ps | `009` |
+| Hold at SS and FF, 10 ps uncertainty | met | func +19.1 ps SS, +7.7 ps FF; shift +19.1 ps SS, +5.6 ps FF | `009` |
+| Voxel input delay, west edge | 300 ps | constrained from the mean clock arrival; setup, hold and port skew (11.7 ps) pass | `009` |
+| Pixel output delay, east edge | 267 ps | constrained as above; pass | `009` |
+| AHB and scan delays, south edge | 1.25 ns | in the SDC of both modes; pass | `009` |
+| Outline | 1.5:1 at 64% starting use, fixed at RTL freeze | die 265.68 x 177.12 um (47,057 um2, the locked goal), core 259.2 x 172.8 um, 62.7% starting use | `007`, `009` |
+| Keep-out | square at the north-east corner, side a fifth of the outline height, no cells and no M1 to M7 routing | 35.424 um from the die corner; no cell, pin or M1 to M7 shape in it on the final DEF | `009`, `make check-floorplan-final` |
+| Signal layers | M1 to M7, M8 and M9 for power | no net above M7 | `009` |
+| Static IR drop, SRAMs at 3 mW | within 3% per rail | VDD 1.14%, VSS 1.09% (estimate) | `009` |
+| SLVT share | at most 35% of cells | 18.92% of 83,400 cells | `009`, `make check-vt` |
+| Latency | at most 23 cycles, the same at every level | exactly 23 at levels 0 to 3, RTL and final netlist | `009`, `make latency` |
+| Fanout of datapath registers | at most 24 sinks | 20 on the final design | `009`, `make check-fanout` |
+| Stage balance | arithmetic stages within 133 ps (a fifth of the period), routed | 109.4 ps on the sign-off SPEF at SS | `009`, `make check-stage-balance` |
+| Throughput | one level-0 slice per 1,024 cycles at four lanes | `FIGURE slice_cycles 1024`, ratio 1.0 | `009` |
+| Size | about 85,000 placed instances and 12 SRAMs | 83,400 cells, 12 SRAMs, 70,165 synthesized cells | `009` |
+| Bit-exact results | against the C model | twelve bench runs pass on the RTL and the netlists | `009` |
+| Scan | 16 balanced chains, shift at 100 MHz | 16 chains of 963 or 964 flops shift on the final netlist | `009`, `make check-scan` |
+| DRC and LVS | no error beyond a stock block's | 0 judged DRC markers, LVS clean (SRAMs as LEF abstracts) | `009` |
+| Power | estimate | 101.5 mW on the workload at TT, 50.8 mW of it the SRAM models | `009` |
+| Mutants and coverage | sign-off bars | 29 of 30 and 19 of 20 caught; 100% of lines and branches | `009` |
 
 Power and drop figures rest on the abstract SRAM models and are estimates.
+The kit has no SRAM layout, so the GDS carries the SRAMs' outlines and pins
+only. Open items and limits are listed in the integration notes
+([doc/integration.rst](doc/integration.rst)).
 
 ### RTL freeze
 
@@ -73,17 +74,28 @@ make ci
 ```
 
 It runs the model's unit test and checks the committed vectors, the sign-off
-command's lock, design, bench and mutant checks, the latency, four-state and
-lane-count checks, synthesis and placement at full size, the floorplan,
-fanout, stage-balance, Vt and scan checks and the early constraint check on
-the placed design, then clock trees and routing, which fail on a router
-violation, an unrouted net or a negative slack, and the equivalence of the
-final netlist with the RTL.
+command's lock, design, bench, mutant and coverage checks, the latency,
+four-state and lane-count checks, synthesis and placement at full size, the
+floorplan, fanout, stage-balance, Vt and scan checks and the early
+constraint check on the placed design, then clock trees and routing, which
+fail on a router violation, an unrouted net or a negative slack, the
+floorplan check on the final DEF, and the equivalence of the final netlist
+with the RTL. Its time is given in [tools/README.rst](tools/README.rst).
 
 `make signoff` builds the design to GDS from a clean checkout, runs the whole
-`signoff` command, and runs the project's checks on the final design. It
-runs outside CI; the sign-off command alone took 67 minutes on four cores in
-run `005`.
+`signoff` command with `--record`, which rewrites `runs/signoff.csv`, and
+runs the project's checks on the final design. It runs outside CI and took
+92 minutes in run `009`.
+
+The hand-off views are built from the routed database into
+`build/handoff/`, and nothing of them is committed:
+
+| Target | Views |
+|---|---|
+| `make handoff` | `saltpan_vrc.gds` (merged with the SRAMs' LEF abstracts), `saltpan_vrc.lef`, `saltpan_vrc_SS.lib`, `saltpan_vrc_TT.lib`, `saltpan_vrc_FF.lib`, `saltpan_vrc.v`, `saltpan_vrc_physical.v`, `saltpan_vrc_SS.spef`, `saltpan_vrc_TT.spef`, `saltpan_vrc_FF.spef`, `func.sdc`, `shift.sdc`; each is read back and the target fails on a missing or unreadable view |
+| `make stage-report` | `stage_table.txt` (every arithmetic stage at SS) and `fanout_table.txt` (datapath register fanout) |
+
+`make checks-selftest` shows each project check failing on a faulty input.
 Other targets are described in [tools/README.rst](tools/README.rst) and
 `mk/checks.mk`.
 
@@ -91,15 +103,15 @@ Other targets are described in [tools/README.rst](tools/README.rst) and
 
 | Folder | Content |
 |---|---|
-| `doc/` | Specification, interface, design review, verification |
+| `doc/` | Specification, interface, integration notes, design review, verification |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | Self-checking testbench |
 | `model/` | C reference model and the vector generator |
 | `tests/` | Vector cases, latency, four-state, lane-count checks, simulation models |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Floorplan, power grid, pin, scan and placement scripts |
-| `scripts/` | Floorplan, fanout, stage-balance, Vt and layout checks, layout picture |
-| `mk/` | Make rules of the project's checks |
+| `scripts/` | Floorplan, fanout, stage-balance, Vt and layout checks, worst-path listing, hand-off views, layout picture |
+| `mk/` | Make rules of the project's checks and the hand-off views |
 | `signoff/` | Sign-off configuration and the locked limits |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 | `runs/` | Table of runs and a record of each run that decided something |
