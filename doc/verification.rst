@@ -112,7 +112,8 @@ Project checks
 --------------
 
 These measure what the sign-off command does not. Each was seen to fail on
-a faulty input, and ``make checks-selftest`` repeats the layout ones.
+a faulty input, and ``make checks-selftest`` repeats the layout and hand-off
+ones. It reads the views that ``make handoff`` wrote, so run that first.
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +133,14 @@ a faulty input, and ``make checks-selftest`` repeats the layout ones.
    * - Floorplan, keep-out, pins, macros, scan chains
      - ``make check-floorplan``
      - A DEF with one accumulator memory moved 5 um
+   * - Keep-out on the final DEF: no cell, pin or M1 to M7 shape
+     - ``make check-floorplan-final``
+     - A DEF with one M5 shape in the keep-out's east margin
+   * - Hand-off views read back
+     - ``make handoff``
+     - An abstract with an obstruction in the keep-out, a cut-off Liberty
+       model, a netlist short of one cell, a SPEF net and an SDC port that
+       do not exist, and a missing GDS
    * - Datapath register fanout of at most 24
      - ``make check-fanout``
      - 30 extra loads on one register
