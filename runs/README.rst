@@ -100,3 +100,12 @@ instance count adds taps and the twelve SRAMs.
      - 0 judged markers
      - 83,400
      - 12,577
+   * - ``010-release-1.0``
+     - release: sign-off, release run and hand-off views
+     - +18.0 (sign-off)
+     - 0
+     - +7.7 at FF (func), +5.6 at FF (shift)
+     - 0
+     - 0 judged markers
+     - 83,400
+     - 12,577

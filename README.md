@@ -10,19 +10,22 @@ twelve 256 x 128 SRAMs and 83,400 placed cells.
 
 ![Routed layout of release 1.0](runs/images/009-routed-small.png)
 
-The picture shows the routed design of run `009-clean-signoff`: the slice
-memories in two tiers at the west, the accumulators against the east edge
-below the keep-out at the north-east corner, and the convolver lanes
-between them.
+The picture shows the routed design of release 1.0 (runs `009` and `010`,
+the same layout): the slice memories in two tiers at the west, the
+accumulators against the east edge below the keep-out at the north-east
+corner, and the convolver lanes between them.
 
 ## Status
 
 The design is signed off. `make signoff` on a clean checkout of commit
 `f435f58` gave SIGNOFF PASS (28 checks passed, the others not applicable)
 and passed the project's checks on the final design (run
-`009-clean-signoff`). Every figure below comes from run `009` unless
-another run is named. `signoff/pending` is empty. Release 1.0 is the commit
-tagged `v1.0`.
+`009-clean-signoff`). Release 1.0 is commit `5d3bc43`, tagged `v1.0`: on a
+clean checkout of it, `make signoff`, `make handoff` and
+`signoff run signoff/saltpan_vrc.toml --release` all passed, with SIGNOFF
+PASS in both sign-off runs (run `010-release-1.0`). Every figure below comes
+from run `009`, which the release run repeated item for item, unless another
+run is named. `signoff/pending` is empty.
 
 | Target (requirements) | Required | Measured | Run |
 |---|---|---|---|
