@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each row gives the failing case that was shown,
 its severity, the change made, and the test or run that covers it. A second
 set of cases (rows 12 to 15) came from reading the plan and the
-requirements later. The test names are the bench runs of ``design.json``
+requirements later, and row 16 from comparing the RTL of release 1.0 with the
+specification. The test names are the bench runs of ``design.json``
 and the project checks under ``tests/``.
 
 .. list-table::
@@ -146,3 +147,14 @@ and the project checks under ``tests/``.
        and y, as sections do in z. The host and warp unit rules are in the
        specification.
      - Model unit test of an invalid border ray, and every bench case
+   * - 16
+     - A COMMIT that the core takes in the cycle after a section's first
+       beat ends with ERROR, although the set that it would replace has
+       already been copied into the active set. PENDING cleared one edge
+       after the first beat, against the specification's register
+       description.
+     - Spurious ERROR
+     - PENDING clears at the edge of the first beat (release 1.1, applied
+       as an ECO on the routed database of release 1.0).
+     - Bench run ``ahb`` (COMMIT swept across the cycles around a first
+       beat, with STATUS read in the same window)

@@ -292,8 +292,8 @@ the beat is transferred.
      - Cleared at
    * - PENDING
      - The end of the cycle in which the core takes a COMMIT
-     - The edge after the edge of the section's first beat, so PENDING and
-       ACTIVE are both 1 for one cycle
+     - The edge of the section's first beat, at which ACTIVE is set, so no
+       read sees PENDING and ACTIVE both 1 because of a section start
    * - ACTIVE
      - The edge of the section's first beat
      - The (N/LANES + 25)th edge after the edge of the section's last voxel
@@ -355,12 +355,16 @@ Geometry and sections
    * - Case
      - Outcome
    * - COMMIT while a set is pending
-     - ERROR. The pending set is unchanged. PENDING stays 1 up to the cycle
-       after the first beat of its section, so a COMMIT that the core takes
-       in that cycle also ends with ERROR
-   * - COMMIT and a section's first beat
-     - Cannot meet: the first beat is taken only while a set is pending, and
-       a COMMIT is then refused
+     - ERROR. The pending set is unchanged. PENDING stays 1 up to the edge
+       of the first beat of its section
+   * - COMMIT in the cycle of a section's first beat
+     - ERROR, because the first beat is taken only while a set is pending.
+       The section starts with the pending set
+   * - COMMIT in the cycle after a section's first beat, or later
+     - OKAY. The COMMIT sets PENDING and its set waits for the next section.
+       The section that has just started keeps the set that its first beat
+       took. A STATUS read that the core samples in the same cycle shows
+       ACTIVE 1 and PENDING 0
    * - COMMIT near the end of a section, including the cycle of the last
        flush beat
      - The COMMIT is decided by PENDING and DEPTH alone. If the core takes

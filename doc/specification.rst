@@ -350,9 +350,11 @@ Geometry set and commit
 The geometry registers form a shadow set that you can write at any time. A
 write of 1 to CONTROL.COMMIT copies the shadow set into the pending set and
 sets STATUS.PENDING. A section's first beat copies the pending set into the
-active set and clears PENDING. Before a section's first beat ``vox_ready`` is
-low until a set is pending, so every section runs with one complete set. A
-commit while a set is already pending ends with ERROR.
+active set and clears PENDING, both at the ``clk`` edge at which the beat is
+transferred. A commit that the core takes in any later cycle, the next one
+included, is taken as the set of the next section. Before a section's first
+beat ``vox_ready`` is low until a set is pending, so every section runs with
+one complete set. A commit while a set is already pending ends with ERROR.
 
 The weight tables have one copy. A table write while a section is active
 ends with ERROR and changes nothing, so you write tables between sections.
