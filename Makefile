@@ -20,11 +20,25 @@ FORCE:
 
 include tools/synth.mk
 include tools/layout.mk
+include mk/eco.mk
 include tools/sim.mk
 include mk/checks.mk
 include mk/handoff.mk
 
-.PHONY: ci model function latency lanes xcheck placed-checks routed-checks signoff handoff stage-report
+.PHONY: ci model function latency lanes xcheck layout placed-checks routed-checks signoff handoff stage-report
+
+# The delivered layout
+# Release 1.1 is release 1.0's routed database with the ECO applied, so its final
+# views come from the ECO. A fresh run of the flow on the current RTL stays
+# available through the flow's own targets (place, route, finish).
+FINAL_RESULTS = $(ECO_RESULTS)
+FINAL_REPORTS = $(ECO_REPORTS)
+
+layout: $(LAYOUT_WORK)/final.def $(LAYOUT_WORK)/final.gds
+
+$(LAYOUT_WORK)/final.def $(LAYOUT_WORK)/final.gds &: eco-finish
+	cmp -s $(FINAL_RESULTS)/6_final.def $(LAYOUT_WORK)/final.def || cp $(FINAL_RESULTS)/6_final.def $(LAYOUT_WORK)/final.def
+	cmp -s $(FINAL_RESULTS)/6_final.gds $(LAYOUT_WORK)/final.gds || cp $(FINAL_RESULTS)/6_final.gds $(LAYOUT_WORK)/final.gds
 
 # Model unit test and vector regeneration
 model:
@@ -53,26 +67,29 @@ placed-checks: place
 	$(MAKE) layout-netlist LAYOUT_STAGE=$(PLACED_STAGE)
 	$(MAKE) layout-checks CHECK_STAGE=$(PLACED_STAGE)
 
-# Route in detail, which fails on a router violation, an unrouted net or a
-# negative slack, and prove the final netlist equal to the RTL
-routed-checks: finish
+# Build the delivered layout, which fails on a router violation, an unrouted net
+# or a negative slack, check it against the floorplan and scan targets and the
+# early constraint checks, and prove its netlist equal to the RTL
+routed-checks: synth layout
 	$(MAKE) check-floorplan-final
-	$(MAKE) eqcheck EQ_NETLIST=$(LAYOUT_RESULTS)/6_final.v EQ_DIR=build/eq-final
+	$(MAKE) early EARLY_DESIGN=$(LAYOUT_WORK)/final.def EARLY_DIR=build/signoff-early-final
+	$(MAKE) check-scan CHECK_STAGE=6_final
+	$(MAKE) eqcheck EQ_NETLIST=$(FINAL_RESULTS)/6_final.v EQ_DIR=build/eq-final
 
 # Everything that runs on each landing
-ci: model function latency xcheck lanes placed-checks routed-checks
+ci: model function latency xcheck lanes routed-checks
 	@echo "ci: all checks passed"
 
 # Sign-off from a clean checkout: layout to GDS, the sign-off command and the
 # project's checks on the final design
 SIGNOFF_OUT := build/signoff/saltpan_vrc
 FINAL_CELLS := build/checks/scan/cells.v tests/models/asap7_cells.v tests/models/asap7_scan_cells.v
-signoff: finish
+signoff: synth layout
 	@failed=""; \
 	signoff run signoff/saltpan_vrc.toml -j 4 --record --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	$(MAKE) check-floorplan-final || failed="$$failed floorplan"; \
 	$(MAKE) layout-checks CHECK_STAGE=6_final CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef || failed="$$failed layout-checks"; \
-	tclsh tests/latency/check_latency.tcl -netlist $(LAYOUT_RESULTS)/6_final.v $(addprefix -cells ,$(FINAL_CELLS)) || failed="$$failed latency"; \
+	tclsh tests/latency/check_latency.tcl -netlist $(FINAL_RESULTS)/6_final.v $(addprefix -cells ,$(FINAL_CELLS)) || failed="$$failed latency"; \
 	$(MAKE) xcheck || failed="$$failed xcheck"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff: the command and the project checks passed"
