@@ -27,13 +27,7 @@ include mk/handoff.mk
 
 .PHONY: ci model function latency lanes xcheck layout placed-checks routed-checks signoff handoff stage-report
 
-# The delivered layout
-# Release 1.1 is release 1.0's routed database with the ECO applied, so its final
-# views come from the ECO. A fresh run of the flow on the current RTL stays
-# available through the flow's own targets (place, route, finish).
-FINAL_RESULTS = $(ECO_RESULTS)
-FINAL_REPORTS = $(ECO_REPORTS)
-
+# Copy the delivered layout to the paths that sign-off reads
 layout: $(LAYOUT_WORK)/final.def $(LAYOUT_WORK)/final.gds
 
 $(LAYOUT_WORK)/final.def $(LAYOUT_WORK)/final.gds &: eco-finish

@@ -11,6 +11,13 @@ ECO_RESULTS = $(LAYOUT_WORK)/results/asap7/saltpan_vrc/eco
 ECO_REPORTS = $(LAYOUT_WORK)/reports/asap7/saltpan_vrc/eco
 ECO_FLOW = $(LAYOUT_FLOW) FLOW_VARIANT=eco
 
+# The delivered layout
+# Release 1.1 is release 1.0's routed database with the ECO applied, so its final
+# views come from the ECO. A fresh run of the flow on the current RTL stays
+# available through the flow's own targets (place, route, finish).
+FINAL_RESULTS = $(ECO_RESULTS)
+FINAL_REPORTS = $(ECO_REPORTS)
+
 .PHONY: release-layout eco eco-finish
 
 # Unpack the release's sources
