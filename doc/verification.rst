@@ -35,8 +35,10 @@ The sign-off command runs the bench in Verilator, and
      - Random voxel gaps and pixel stalls, and a level-0 readout followed by
        short level-3 sections
    * - ``+test=ahb``
-     - IDLE, back-to-back and every ERROR case, read-back, the commit rules,
-       shadow writes while a set is pending, table writes during a section
+     - IDLE, back-to-back and every ERROR case, read-back, transfers beside
+       another slave's wait states, the commit rules, shadow writes while a
+       set is pending, table writes during a section, and COMMITs and STATUS
+       reads swept across a section's first beat and its last flush beat
    * - ``+test=reset_core``, ``+test=reset_fabric``
      - Each reset alone in mid-traffic with short, long and edge-adjacent
        pulses, and an access in the first cycle after each reset ends
@@ -47,6 +49,13 @@ Interface checks
 These checks follow the outcomes that the Saltpan-VRC interface gives for
 requests that meet (sections STATUS, Requests that meet and Resets). Each
 was seen to fail once on a copy of the RTL with the fault named.
+
+The sweeps around a section's first beat and its last flush beat need the
+``clk`` cycle in which the core takes a transfer. A transfer that starts
+with the handshake at rest reaches the core a fixed number of ``clk`` edges
+after its first data-phase ``hclk`` edge. The ``ahb`` run finds that number
+from the ACTIVE bit of STATUS reads swept across a first beat, and fails
+when those reads do not fix it to one value.
 
 .. list-table::
    :header-rows: 1
@@ -90,6 +99,42 @@ was seen to fail once on a copy of the RTL with the fault named.
        at the edge that the interface gives
      - ``ahb``
      - A new section started only once ACTIVE has fallen
+   * - In the same sweep, the next first beat comes exactly two cycles after
+       a COMMIT that the core takes in or after the cycle of the last flush
+       beat, and in the cycle after the last flush beat otherwise
+     - ``ahb``
+     - ``vox_ready`` raised in the first cycle after a COMMIT taken while no
+       section runs, which only the 8 lowest offsets failed and which the
+       bounds above passed
+   * - A COMMIT that the core takes in the cycle of a section's first beat or
+       up to four cycles before it ends with ERROR, and one taken in any of
+       the ten cycles after it ends with OKAY
+     - ``ahb``
+     - PENDING cleared one edge after the first beat (release 1.0), and
+       separately a COMMIT taken in the cycle of the first beat
+   * - STATUS reads that the core takes in the cycle of a section's first
+       beat and in the cycle after it show PENDING 1 with ACTIVE 0, then
+       PENDING 0 with ACTIVE 1, and PENDING rises after a COMMIT that ended
+       with OKAY
+     - ``ahb``
+     - PENDING cleared one edge after the first beat (release 1.0)
+   * - A section keeps the set that its first beat took when a COMMIT follows
+       it, and the next section runs the committed set, both against the
+       model's pixels
+     - ``ahb``
+     - The y step of a running section taken from the pending set
+   * - ``vox_ready`` rises in the second cycle after the core takes a COMMIT
+       while no section runs
+     - ``ahb``
+     - ``vox_ready`` raised in the first cycle after such a COMMIT
+   * - Transfers to another slave that holds HREADY low, with ``ahb_hsel``
+       low, get no response from the block and change no register. Transfers
+       to the block whose address phase that slave holds start when HREADY
+       rises and end with OKAY or ERROR as for any other transfer
+     - ``ahb``
+     - An address phase taken on the block's own HREADYOUT instead of
+       HREADY, and separately a refusal answered without HREADY (which the
+       refused-transfer checks also fail)
    * - At most three beats of a readout are untaken at the next section's
        first composited beat (the bound was 64)
      - ``level1`` to ``level3``, ``stalls``

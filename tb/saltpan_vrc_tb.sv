@@ -83,8 +83,11 @@ module saltpan_vrc_tb;
     end
   end
 
+  realtime clk_edge_time = -1.0;
+
   always @(posedge clk) begin
     clk_cycle <= clk_cycle + 1;
+    clk_edge_time = $realtime;
   end
 
   always @(posedge hclk) begin
@@ -114,8 +117,11 @@ module saltpan_vrc_tb;
   logic [15:0]           scan_in = '0;
   wire [15:0]            scan_out;
 
-  // Return the only slave's ready to it
-  assign ahb_hready = ahb_hreadyout;
+  // Take HREADY from the slave whose data phase is on the bus
+  logic                  other_data_phase = 1'b0;
+  logic                  other_ready = 1'b1;
+
+  assign ahb_hready = other_data_phase ? other_ready : ahb_hreadyout;
 
   saltpan_vrc dut (
     .clk           (clk),
@@ -465,6 +471,17 @@ module saltpan_vrc_tb;
     vox_valid <= present;
   end
 
+  // Note the edge at which vox_ready is first seen high
+  longint      ready_rise_edge = NEVER;
+  bit          ready_was_high = 1'b0;
+
+  always @(posedge clk) begin : ready_monitor
+    if (vox_ready === 1'b1 && !ready_was_high) begin
+      ready_rise_edge = clk_cycle;
+    end
+    ready_was_high = vox_ready === 1'b1;
+  end
+
   // Pixel sink
   bit          sink_hold = 1'b0;
   int          stall_percent = 0;
@@ -562,6 +579,8 @@ module saltpan_vrc_tb;
   longint      sequence_end [SEQUENCE_SLOTS];
   longint      sequence_start_clk [SEQUENCE_SLOTS];
   longint      sequence_end_clk [SEQUENCE_SLOTS];
+  longint      sequence_data_clk [SEQUENCE_SLOTS];
+  int          sequence_stretch [SEQUENCE_SLOTS];
   int          sequence_length = 0;
 
   function automatic void sequence_clear();
@@ -579,7 +598,16 @@ module saltpan_vrc_tb;
     sequence_error[sequence_length] = 1'b0;
     sequence_rdata[sequence_length] = '0;
     sequence_waits[sequence_length] = 0;
+    sequence_data_clk[sequence_length] = NEVER;
+    sequence_stretch[sequence_length] = 0;
     sequence_length++;
+  endfunction
+
+  // Add a transfer to another slave, which holds HREADY low for a number of data-phase cycles
+  function automatic void sequence_other(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                                         input int stretch);
+    sequence_add(1'b0, TRANS_NONSEQ, address, write, 3'd2, wdata);
+    sequence_stretch[sequence_length - 1] = stretch;
   endfunction
 
   function automatic void sequence_write_word(input logic [11:0] address, input logic [31:0] data);
@@ -606,18 +634,21 @@ module saltpan_vrc_tb;
 
   // Run the sequence with pipelined address and data phases
   // Inputs change 100 ps after an hclk edge, because a simulator may let a process resumed at an edge
-  // write before the design samples that edge.
+  // write before the design samples that edge. The clk count at the first data-phase edge, where the
+  // request to the core starts, is kept for the transfers whose core cycle is checked.
   task automatic sequence_run();
     int  issue;
     int  data_slot;
     int  waits;
     int  stuck;
+    int  stretch_left;
     bit  accepted;
 
     issue = 0;
     data_slot = -1;
     waits = 0;
     stuck = 0;
+    stretch_left = 0;
     if ($realtime == hclk_edge_time) begin
       #0.1;
     end
@@ -626,7 +657,10 @@ module saltpan_vrc_tb;
       @(posedge hclk);
       accepted = 1'b0;
       if (data_slot >= 0) begin
-        if (ahb_hreadyout === 1'b1) begin
+        if (hclk_cycle == sequence_start[data_slot] + 1) begin
+          sequence_data_clk[data_slot] = clk_cycle;
+        end
+        if (ahb_hready === 1'b1) begin
           sequence_error[data_slot] = ahb_hresp;
           sequence_rdata[data_slot] = ahb_hrdata;
           sequence_waits[data_slot] = waits;
@@ -634,7 +668,13 @@ module saltpan_vrc_tb;
           sequence_end_clk[data_slot] = clk_cycle;
           data_slot = -1;
         end else begin
-          if (ahb_hresp !== 1'b1) begin
+          if (other_data_phase) begin
+            check(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0,
+                  $sformatf("hreadyout %b hresp %b while another slave stretches transfer %0d to %h", ahb_hreadyout,
+                            ahb_hresp, data_slot, sequence_address[data_slot]));
+            stretch_left--;
+            waits++;
+          end else if (ahb_hresp !== 1'b1) begin
             waits++;
           end
           stuck++;
@@ -647,7 +687,7 @@ module saltpan_vrc_tb;
           end
         end
       end
-      if (ahb_hreadyout === 1'b1) begin
+      if (ahb_hready === 1'b1) begin
         accepted = 1'b1;
         if (issue < sequence_length) begin
           data_slot = issue;
@@ -663,9 +703,14 @@ module saltpan_vrc_tb;
         if (data_slot >= 0) begin
           ahb_hwdata = sequence_wdata[data_slot];
         end
+        stretch_left = data_slot >= 0 ? sequence_stretch[data_slot] : 0;
+        other_data_phase = stretch_left > 0;
         drive_address(issue);
       end
+      other_ready = stretch_left <= 0;
     end
+    other_data_phase = 1'b0;
+    other_ready = 1'b1;
   endtask
 
   task automatic ahb_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error);
@@ -1199,17 +1244,42 @@ module saltpan_vrc_tb;
     check_idle(sections_read);
   endtask
 
+  // Sweep around a section's first beat
+  localparam int START_POINTS = 32;
+  localparam int START_FIRST_DELAY = 6;
+  localparam int START_LAST_DELAY = 20;
+  localparam int START_GAP = 6;
+  int          crossing_edges = -1;
+  int          start_points = 0;
+  int          start_delay [START_POINTS];
+  bit          start_commit [START_POINTS];
+  longint      start_first [START_POINTS];
+  longint      start_last [START_POINTS];
+  longint      start_next_first [START_POINTS];
+  longint      start_rise [START_POINTS];
+  longint      start_commit_data [START_POINTS];
+  longint      start_swept_data [START_POINTS];
+  logic        start_swept_error [START_POINTS];
+  longint      start_read_data [START_POINTS][2];
+  logic [31:0] start_read_status [START_POINTS][2];
+  logic        start_read_error [START_POINTS][2];
+  int          start_sections [START_POINTS];
+
   // Commit the next set around the end of a section
   // The source holds back the last beats of section 1 and releases them a given number of clk
   // cycles after an hclk edge, while the COMMIT starts three hclk cycles after that edge. The
   // core takes the COMMIT about 18 cycles after the edge and the last flush beat comes about 12
   // cycles after the release, so the delays 0 to 14 move the flush across the COMMIT.
   int commits_at_flush_end = 0;
+  int commits_after_flush = 0;
 
   task automatic commit_at_section_end(input int release_delay);
     longint commit_start;
     longint commit_end;
     logic   refused;
+    longint commit_data;
+    longint taken;
+    longint expected;
     longint first;
     longint last;
     longint flush;
@@ -1232,6 +1302,7 @@ module saltpan_vrc_tb;
         refused = sequence_error[0];
         commit_start = sequence_start_clk[0];
         commit_end = sequence_end_clk[0];
+        commit_data = sequence_data_clk[0];
       end
       begin
         wait_clk(release_delay);
@@ -1268,7 +1339,219 @@ module saltpan_vrc_tb;
     check(first <= (commit_end - 4 > last + flush + 1 ? commit_end - 4 : last + flush + 1),
           $sformatf("release delay %0d: first beat at %0d, COMMIT ended at %0d and the flush at %0d", release_delay,
                     first, commit_end, last + flush));
+
+    // Check the exact edge of the first beat against the core cycle of the COMMIT
+    if (crossing_edges < 0) begin
+      fail($sformatf("release delay %0d: core cycle of the COMMIT unknown", release_delay));
+    end else begin
+      taken = commit_data + crossing_edges;
+      expected = taken < last + flush ? last + flush + 1 : taken + 2;
+      if (taken > last + flush) begin
+        commits_after_flush++;
+      end
+      check(first == expected,
+            $sformatf("release delay %0d: first beat at %0d, expected %0d for a COMMIT taken at %0d and the last flush beat at %0d",
+                      release_delay, first, expected, taken, last + flush));
+    end
     check_idle(sections_read);
+  endtask
+
+  // Name an edge by its offset to the first beat's edge E
+  function automatic string edge_name(input longint offset);
+    if (offset == 0) begin
+      return "E";
+    end
+    return $sformatf("E%s%0d", offset > 0 ? "+" : "-", offset > 0 ? offset : -offset);
+  endfunction
+
+  // Commit the next set around the first beat of a section
+  // Section 1's set is committed with its first beat held back, and vox_ready rises in the second
+  // cycle after the core takes that COMMIT. Then the swept transfer and a STATUS read start at a fixed
+  // hclk edge, while the first beat is released a given number of clk cycles after that edge. The
+  // swept transfer is the COMMIT of section 2's set or, at every other point, a STATUS read. The
+  // offsets to the first beat are worked out once the sweep has fixed the crossing
+  // (check_section_starts).
+  task automatic commit_at_section_start(input int release_delay, input bit swept_commit);
+    int p;
+
+    p = start_points;
+    start_points++;
+    start_delay[p] = release_delay;
+    start_commit[p] = swept_commit;
+    prepare_stream(1, 2);
+    status_watch_from_idle();
+    source_stop = section_first_beat[1];
+    source_enable = 1'b1;
+    write_geometry(1);
+
+    // Commit section 1's set with its first beat held back
+    wait_hclk(START_GAP);
+    sequence_clear();
+    sequence_write_word(ADDRESS_CONTROL, 32'h1);
+    sequence_run();
+    check(sequence_error[0] === 1'b0, $sformatf("release delay %0d: COMMIT of section 1 refused", release_delay));
+    start_commit_data[p] = sequence_data_clk[0];
+    wait_clk(4);
+    start_rise[p] = ready_rise_edge;
+    write_geometry(2);
+    start_sections[p] = sections_read;
+
+    // Start from an hclk edge in the middle of a clk cycle, so that the swept transfer reaches the
+    // core the same number of clk edges after it at every point
+    wait_hclk(START_GAP);
+    do begin
+      @(posedge hclk);
+    end while ($realtime - clk_edge_time < 0.3 * period_ns || $realtime - clk_edge_time > 0.7 * period_ns);
+
+    // Run the swept transfer and a STATUS read apart, each from a handshake at rest
+    fork
+      begin
+        wait_hclk(2);
+        sequence_clear();
+        if (swept_commit) begin
+          sequence_write_word(ADDRESS_CONTROL, 32'h1);
+        end else begin
+          sequence_read_word(ADDRESS_STATUS);
+        end
+        for (int i = 0; i < START_GAP; i++) begin
+          sequence_add(1'b0, TRANS_IDLE, ADDRESS_ID, 1'b0, 3'd2, 32'd0);
+        end
+        sequence_read_word(ADDRESS_STATUS);
+        sequence_run();
+      end
+      begin
+        wait_clk(release_delay);
+        #0.1;
+        source_stop = section_first_beat[3];
+      end
+    join
+    start_swept_data[p] = sequence_data_clk[0];
+    start_swept_error[p] = sequence_error[0];
+    for (int r = 0; r < 2; r++) begin
+      start_read_data[p][r] = sequence_data_clk[r * (START_GAP + 1)];
+      start_read_status[p][r] = sequence_rdata[r * (START_GAP + 1)];
+      start_read_error[p][r] = sequence_error[r * (START_GAP + 1)];
+    end
+
+    // Commit section 2's set once section 1 runs, unless the swept COMMIT did
+    wait_beats(1, 4000);
+    if (!swept_commit || start_swept_error[p] !== 1'b0) begin
+      commit_set();
+    end
+    wait_readouts(3, 4000);
+    start_first[p] = section_first_edge[1];
+    start_last[p] = section_last_edge[1];
+    start_next_first[p] = section_first_edge[2];
+    check_idle(sections_read);
+  endtask
+
+  // Check every point of the sweep around the first beat
+  // A transfer that the core takes in the cycle ending at edge e sees every change made at an edge
+  // before e. From a handshake at rest, the crossing is a fixed number of clk edges from the first
+  // data-phase hclk edge to e. It is found from the ACTIVE bit of the reads, which rises at the first
+  // beat's edge, and must agree with the vox_ready rise after the held-back COMMIT.
+  task automatic check_section_starts();
+    longint low;
+    longint high;
+    longint first;
+    longint taken;
+    longint swept;
+    longint offset;
+    longint sample;
+    bit     commit_okay;
+    bit     pending;
+    string  point;
+    bit     commit_offsets [int];
+    longint lowest;
+    int     reads_at_start;
+    int     reads_before_start;
+
+    // Bound the crossing by every read taken before the last voxel beat
+    low = 0;
+    high = 1000;
+    for (int p = 0; p < start_points; p++) begin
+      for (int r = 0; r < 2; r++) begin
+        if ((r != 0 || !start_commit[p]) && start_read_data[p][r] < start_last[p] &&
+            start_read_error[p][r] === 1'b0) begin
+          offset = start_first[p] - start_read_data[p][r];
+          if (start_read_status[p][r][1] === 1'b1) begin
+            low = offset + 1 > low ? offset + 1 : low;
+          end else begin
+            high = offset < high ? offset : high;
+          end
+        end
+      end
+    end
+    check(low == high, $sformatf("ACTIVE bounds the crossing to %0d to %0d clk edges", low, high));
+    crossing_edges = int'(low);
+    note($sformatf("crossing from the first data-phase hclk edge to the core cycle: %0d clk edges", crossing_edges));
+
+    reads_at_start = 0;
+    reads_before_start = 0;
+    lowest = NEVER;
+    for (int p = 0; p < start_points; p++) begin
+      first = start_first[p];
+      taken = start_commit_data[p] + crossing_edges;
+      swept = start_swept_data[p] + crossing_edges;
+      offset = swept - first;
+      commit_okay = start_commit[p] && offset > 0;
+      point = $sformatf("release delay %0d, %s taken in the cycle ending at %s", start_delay[p],
+                        start_commit[p] ? "COMMIT" : "STATUS read", edge_name(offset));
+      note($sformatf("%s: first beat at edge E = %0d, %s", point, first,
+                     start_commit[p] ? (start_swept_error[p] === 1'b0 ? "OKAY" : "ERROR") :
+                     $sformatf("STATUS %h", start_read_status[p][0])));
+
+      // Check the vox_ready rise after the held-back COMMIT
+      check(start_rise[p] == taken + 2,
+            $sformatf("%s: vox_ready rises at edge %0d, expected %0d after the COMMIT taken at edge %0d", point,
+                      start_rise[p], taken + 2, taken));
+
+      // Check the response of the swept COMMIT
+      if (start_commit[p]) begin
+        commit_offsets[int'(offset)] = 1'b1;
+        lowest = offset < lowest ? offset : lowest;
+        check(start_swept_error[p] === (offset <= 0),
+              $sformatf("%s: ends with hresp %b, expected %s", point, start_swept_error[p],
+                        offset <= 0 ? "ERROR" : "OKAY"));
+      end
+
+      // Check PENDING and ACTIVE of every read against the edges
+      for (int r = 0; r < 2; r++) begin
+        if (r != 0 || !start_commit[p]) begin
+          sample = start_read_data[p][r] + crossing_edges - 1;
+          pending = (sample >= taken && sample < first) ||
+                    (commit_okay && sample >= swept && sample < start_next_first[p]);
+          if (sample == first) begin
+            reads_at_start++;
+          end
+          if (sample == first - 1) begin
+            reads_before_start++;
+          end
+          check(start_read_error[p][r] === 1'b0 && start_read_status[p][r][0] === pending,
+                $sformatf("%s: STATUS read %0d taken in the cycle ending at %s shows PENDING %b hresp %b", point, r,
+                          edge_name(sample + 1 - first), start_read_status[p][r][0], start_read_error[p][r]));
+
+          // Check the other fields up to the last voxel beat, before any readout
+          if (start_read_data[p][r] < start_last[p]) begin
+            check(start_read_status[p][r][1] === (sample >= first),
+                  $sformatf("%s: STATUS read %0d taken in the cycle ending at %s shows ACTIVE %b", point, r,
+                            edge_name(sample + 1 - first), start_read_status[p][r][1]));
+            check(start_read_status[p][r][31:16] == 16'(start_sections[p]) && start_read_status[p][r][15:2] == 0,
+                  $sformatf("%s: STATUS read %0d gives %h", point, r, start_read_status[p][r]));
+          end
+        end
+      end
+    end
+
+    // Check that the sweep met the first beat where it matters
+    for (int k = 0; k <= 4; k++) begin
+      check(commit_offsets.exists(k), $sformatf("no COMMIT taken in the cycle ending at %s", edge_name(k)));
+    end
+    check(lowest < 0, "no COMMIT taken before the cycle of the first beat");
+    check(reads_before_start > 0, "no STATUS read taken in the cycle ending at E");
+    check(reads_at_start > 0, "no STATUS read taken in the cycle ending at E+1");
+    note($sformatf("STATUS reads taken in the cycles ending at E and E+1: %0d and %0d", reads_before_start,
+                   reads_at_start));
   endtask
 
   task automatic test_ahb();
@@ -1280,6 +1563,8 @@ module saltpan_vrc_tb;
     int          depths [6];
     int          entries [3];
     logic [11:0] unmapped_addresses [12];
+    int          other_slots [4];
+    int          slot;
 
     note("identity and reset values");
     ahb_read_expect(ADDRESS_ID, IDENTITY);
@@ -1413,6 +1698,43 @@ module saltpan_vrc_tb;
     check(sequence_error[5] === 1'b0 && sequence_error[6] === 1'b0 && sequence_rdata[6] === 32'h0000_2468,
           "write and read after an ERROR fail");
 
+    note("transfers around data phases that another slave stretches");
+    sequence_clear();
+    sequence_write_word(ADDRESS_X_OFFSET, 32'h0000_0A11);
+    sequence_other(1'b1, ADDRESS_X_OFFSET, 32'h0000_7E71, 3);
+    sequence_other(1'b1, ADDRESS_Y_OFFSET, 32'h0000_7E72, 2);
+    sequence_write_word(ADDRESS_X_OFFSET, 32'h0000_0B22);
+    sequence_read_word(ADDRESS_X_OFFSET);
+    sequence_other(1'b0, ADDRESS_STATUS, 32'd0, 4);
+    sequence_add(1'b1, TRANS_NONSEQ, 12'h00C, 1'b1, 3'd2, 32'h0000_0001);
+    sequence_other(1'b1, ADDRESS_CONTROL, 32'h0000_0001, 1);
+    sequence_add(1'b0, TRANS_IDLE, ADDRESS_X_OFFSET, 1'b1, 3'd2, 32'h0000_7E73);
+    sequence_read_word(ADDRESS_Y_OFFSET);
+    sequence_read_word(ADDRESS_STATUS);
+    sequence_run();
+    other_slots = '{1, 2, 5, 7};
+    foreach (other_slots[i]) begin
+      slot = other_slots[i];
+      check(sequence_error[slot] === 1'b0 && sequence_waits[slot] == sequence_stretch[slot],
+            $sformatf("transfer %0d to another slave shows hresp %b after %0d wait states, expected OKAY after %0d",
+                      slot, sequence_error[slot], sequence_waits[slot], sequence_stretch[slot]));
+    end
+    check(sequence_start[3] == sequence_end[2] && sequence_start[6] == sequence_end[5],
+          "address phase held by another slave's wait states taken at the wrong edge");
+    check(sequence_error[0] === 1'b0 && sequence_error[3] === 1'b0 && sequence_waits[3] > 0,
+          $sformatf("writes next to stretched transfers end with hresp %b %b after %0d wait states", sequence_error[0],
+                    sequence_error[3], sequence_waits[3]));
+    check(sequence_error[4] === 1'b0 && sequence_rdata[4] === 32'h0000_0B22,
+          $sformatf("X_OFFSET reads %h hresp %b after a write held by another slave, expected 00000b22",
+                    sequence_rdata[4], sequence_error[4]));
+    check(sequence_error[6] === 1'b1 && sequence_waits[6] == 0,
+          $sformatf("refused write held by another slave ends with hresp %b after %0d wait states", sequence_error[6],
+                    sequence_waits[6]));
+    check(sequence_error[9] === 1'b0 && sequence_rdata[9] === 32'h0000_2468 && sequence_error[10] === 1'b0 &&
+          sequence_rdata[10] === 32'd0,
+          $sformatf("Y_OFFSET and STATUS read %h %h after other slaves' transfers, expected 00002468 00000000",
+                    sequence_rdata[9], sequence_rdata[10]));
+
     note("commit rules");
     ahb_write(ADDRESS_CONTROL, 32'h0, 1'b0);
     ahb_write(ADDRESS_CONTROL, 32'h2, 1'b0);
@@ -1500,12 +1822,21 @@ module saltpan_vrc_tb;
           "case has no two short level-3 sections on the loaded tables");
     check_held_readout();
 
+    note("COMMIT around the first beat of a section");
+    for (int release_delay = START_FIRST_DELAY; release_delay <= START_LAST_DELAY; release_delay++) begin
+      commit_at_section_start(release_delay, 1'b1);
+      commit_at_section_start(release_delay, 1'b0);
+    end
+    check_section_starts();
+
     note("COMMIT around the end of a section");
     for (int release_delay = 0; release_delay <= 14; release_delay++) begin
       commit_at_section_end(release_delay);
     end
     check(commits_at_flush_end > 0, "no COMMIT met the last flush beat");
-    note($sformatf("COMMITs that met the last flush beat: %0d", commits_at_flush_end));
+    check(commits_after_flush > 0, "no COMMIT taken after the cycle of the last flush beat");
+    note($sformatf("COMMITs that met the last flush beat: %0d, taken after it: %0d", commits_at_flush_end,
+                   commits_after_flush));
     note($sformatf("%0d STATUS reads checked against the streams", status_reads));
   endtask
 
