@@ -5,8 +5,8 @@ Saltpan-VRC reaches you as one hard block, ``saltpan_vrc``, in ASAP7. It
 takes four voxels per ``clk`` cycle from the volume store on its west edge,
 sends finished rays to the warp unit on its east edge, and is programmed
 over an AHB-Lite slave on its south edge. Inside it holds about 84,000
-standard cells and twelve 256 x 128 SRAMs (83,400 cells and 12
-SRAMs in run ``009-clean-signoff``). This guide gives what you need to place
+standard cells and twelve 256 x 128 SRAMs (83,399 cells and 12
+SRAMs in run ``011-eco-pending-clear``). This guide gives what you need to place
 the block, connect it, time it and bring it up. The port behaviour and the
 register map are in the Saltpan-VRC interface, the arithmetic in the
 Saltpan-VRC specification.
@@ -230,15 +230,15 @@ once. Hold both high while you shift.
      - 16
      - specification
    * - Flops per chain
-     - 963 or 964, 15,415 in all, on the final netlist
-     - run ``009-clean-signoff``
+     - 963 or 964, 15,414 in all, on the final netlist (six chains of 964)
+     - run ``011-eco-pending-clear``
    * - Shift clock
      - 10 ns on ``clk``, with 1.25 ns port budgets in the ``shift``
        constraints
      - constraints of the ``shift`` mode
 
 The scan check traced every chain and shifted through it on the final
-netlist of run ``009-clean-signoff``.
+netlist of run ``011-eco-pending-clear``.
 
 In the RTL, ``scan_out`` is tied to 0. The chains exist only in the layout's
 netlist, so simulate scan on that netlist.
@@ -389,6 +389,42 @@ writes two tables beside the views from the same database at SS:
 endpoints, worst slack and worst path, and ``fanout_table.txt`` with the
 datapath register fanout against the specification's limit of 24 sinks.
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 changes one register behaviour. STATUS.PENDING now clears at the
+edge of a section's first beat, the edge at which ACTIVE rises, as the
+Saltpan-VRC specification describes. In release 1.0 it cleared one edge
+later, so a COMMIT that the core took in the cycle after the first beat ended
+with ERROR. Your driver may now commit the next set as soon as it reads
+ACTIVE at 1 or PENDING at 0. A driver that retries a refused COMMIT works
+with both releases.
+
+Release 1.1 is release 1.0's routed database with a functional ECO (run
+``011-eco-pending-clear``). No cell was added or moved. One flop was
+removed, with its output net, and ten nets were routed again, among them a
+clock leaf net and the scan enable net that reached the removed flop. Two
+pins of the PENDING logic moved onto an existing net, and two scan chains
+exchanged segments to stay within one flop, so the chain contents differ
+from release 1.0. Generate test patterns from the 1.1 netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.1 against 1.0
+   * - LEF abstract, outline, pin shapes and pin order
+     - Unchanged (the LEF is byte for byte the same)
+   * - Constraints of both modes
+     - Unchanged
+   * - GDS, DEF, netlists, SPEF
+     - Changed by the ECO: one flop fewer, ten nets rerouted, fillers in
+       the removed flop's place
+   * - Liberty models
+     - Rewritten from the changed database. ``vox_valid`` now also reaches
+       PENDING, so its setup arc at SS grew by up to 2.9 ps. Every other
+       arc moved by at most 0.2 ps, and the area by 0.36 um2
+
 Estimates
 ---------
 
@@ -408,7 +444,8 @@ Open items
 ----------
 
 - No sign-off item is open. The views of release 1.0 and their read-back
-  are recorded in run ``010-release-1.0``.
+  are recorded in run ``010-release-1.0``, and the ECO of release 1.1 in
+  run ``011-eco-pending-clear``.
 - Setup at SS closes by +18.0 ps and hold at FF by +5.6 ps (run
   ``009-clean-signoff``). The worst setup paths are the compositor's
   products from the accumulator memories and the convolver products from

@@ -109,3 +109,12 @@ instance count adds taps and the twelve SRAMs.
      - 0 judged markers
      - 83,400
      - 12,577
+   * - ``011-eco-pending-clear``
+     - functional ECO on release 1.0's routed database, whole sign-off run
+     - +18.0 (sign-off)
+     - 0
+     - +7.7 at FF (func), +5.8 at FF (shift)
+     - not run (incremental route)
+     - 0 router violations
+     - 83,399
+     - 12,577

@@ -6,31 +6,45 @@ a multiresolution volume store, resamples them with a separable three-tap
 convolution at one of four resolution levels, composites the samples front
 to back into 4,096 ray accumulators, and streams the finished rays to the
 warp unit. It is one flat block, `saltpan_vrc`, in ASAP7 at 1.5 GHz, with
-twelve 256 x 128 SRAMs and 83,400 placed cells.
+twelve 256 x 128 SRAMs and 83,399 placed cells.
 
 ![Routed layout of release 1.0](runs/images/009-routed-small.png)
 
 The picture shows the routed design of release 1.0 (runs `009` and `010`,
-the same layout): the slice memories in two tiers at the west, the
-accumulators against the east edge below the keep-out at the north-east
-corner, and the convolver lanes between them.
+the same layout), which release 1.1 keeps cell for cell but one flop: the
+slice memories in two tiers at the west, the accumulators against the east
+edge below the keep-out at the north-east corner, and the convolver lanes
+between them.
+
+## Releases
+
+| Release | Commit | Change |
+|---|---|---|
+| 1.0 | `5d3bc43`, tag `v1.0` | First release (run `010-release-1.0`) |
+| 1.1 | tag `v1.1` | STATUS.PENDING clears at the edge of a section's first beat, as the specification describes, so a COMMIT in the next cycle is accepted. Delivered as a functional ECO on release 1.0's routed database: one flop removed, no cell added or moved, ten nets routed again and the flop's output net gone, LEF and pins unchanged (run `011-eco-pending-clear`) |
+
+`make` rebuilds release 1.0 from its commit into `build/release-1.0` and
+applies the ECO to its routed database (`flow/eco.tcl`, `mk/eco.mk`), so a
+clone must hold commit `5d3bc43`. The changes for the chip are in the
+integration notes ([doc/integration.rst](doc/integration.rst)).
 
 ## Status
 
-The design is signed off. `make signoff` on a clean checkout of commit
-`f435f58` gave SIGNOFF PASS (28 checks passed, the others not applicable)
-and passed the project's checks on the final design (run
-`009-clean-signoff`). Release 1.0 is commit `5d3bc43`, tagged `v1.0`: on a
-clean checkout of it, `make signoff`, `make handoff` and
+Release 1.0 is signed off: on a clean checkout of commit `5d3bc43`,
+`make signoff`, `make handoff` and
 `signoff run signoff/saltpan_vrc.toml --release` all passed, with SIGNOFF
-PASS in both sign-off runs (run `010-release-1.0`). Every figure below comes
-from run `009`, which the release run repeated item for item, unless another
-run is named. `signoff/pending` is empty.
+PASS in both sign-off runs (run `010-release-1.0`). Release 1.1, the commit
+tagged `v1.1`, applies its ECO to that layout. A whole sign-off run of the
+ECO's layout passed its frozen, equivalence and slack checks, with setup and
+hold as in release 1.0 (run `011-eco-pending-clear`); the sign-off of the
+release commit itself is to be recorded as run `012`. Figures below come from
+run `009` (release 1.0) where the ECO leaves them as they were, and from run
+`011` where it changed them. `signoff/pending` is empty.
 
 | Target (requirements) | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS with 5% OCV and 20 ps uncertainty | met at 667 ps | +18.0 ps (func), +7,687 ps (shift); TT +122.8 ps, FF +168.7 ps | `009` |
-| Hold at SS and FF, 10 ps uncertainty | met | func +19.1 ps SS, +7.7 ps FF; shift +19.1 ps SS, +5.6 ps FF | `009` |
+| Hold at SS and FF, 10 ps uncertainty | met | func +19.1 ps SS, +7.7 ps FF; shift +19.1 ps SS, +5.8 ps FF | `011` |
 | Voxel input delay, west edge | 300 ps | constrained from the mean clock arrival; setup, hold and port skew (11.7 ps) pass | `009` |
 | Pixel output delay, east edge | 267 ps | constrained as above; pass | `009` |
 | AHB and scan delays, south edge | 1.25 ns | in the SDC of both modes; pass | `009` |
@@ -43,9 +57,9 @@ run is named. `signoff/pending` is empty.
 | Fanout of datapath registers | at most 24 sinks | 20 on the final design | `009`, `make check-fanout` |
 | Stage balance | arithmetic stages within 133 ps (a fifth of the period), routed | 109.4 ps on the sign-off SPEF at SS | `009`, `make check-stage-balance` |
 | Throughput | one level-0 slice per 1,024 cycles at four lanes | `FIGURE slice_cycles 1024`, ratio 1.0 | `009` |
-| Size | about 85,000 placed instances and 12 SRAMs | 83,400 cells, 12 SRAMs, 70,165 synthesized cells | `009` |
+| Size | about 85,000 placed instances and 12 SRAMs | 83,399 cells, 12 SRAMs; the RTL synthesizes to 69,861 cells | `011` |
 | Bit-exact results | against the C model | twelve bench runs pass on the RTL and the netlists | `009` |
-| Scan | 16 balanced chains, shift at 100 MHz | 16 chains of 963 or 964 flops shift on the final netlist | `009`, `make check-scan` |
+| Scan | 16 balanced chains, shift at 100 MHz | 16 chains of 963 or 964 flops (15,414) shift on the final netlist | `011`, `make check-scan` |
 | DRC and LVS | no error beyond a stock block's | 0 judged DRC markers, LVS clean (SRAMs as LEF abstracts) | `009` |
 | Power | estimate | 101.5 mW on the workload at TT, 50.8 mW of it the SRAM models | `009` |
 | Mutants and coverage | sign-off bars | 29 of 30 and 19 of 20 caught; 100% of lines and branches | `009` |
@@ -78,17 +92,19 @@ make ci
 
 It runs the model's unit test and checks the committed vectors, the sign-off
 command's lock, design, bench, mutant and coverage checks, the latency,
-four-state and lane-count checks, synthesis and placement at full size, the
-floorplan, fanout, stage-balance, Vt and scan checks and the early
-constraint check on the placed design, then clock trees and routing, which
-fail on a router violation, an unrouted net or a negative slack, the
-floorplan check on the final DEF, and the equivalence of the final netlist
-with the RTL. Its time is given in [tools/README.rst](tools/README.rst).
+four-state and lane-count checks, and synthesis. It then builds the
+delivered layout at full size: release 1.0 from its commit, through
+placement, clock trees and routing, and the ECO on its routed database, each
+of which fails on a router violation, an unrouted net or a negative slack.
+The floorplan, keep-out and scan-chain checks and the early constraint
+check run on the final DEF, the scan check shifts through every chain of the
+final netlist, and the final netlist is proved equal to the RTL. Its time
+is given in [tools/README.rst](tools/README.rst).
 
-`make signoff` builds the design to GDS from a clean checkout, runs the whole
-`signoff` command with `--record`, which rewrites `runs/signoff.csv`, and
-runs the project's checks on the final design. It runs outside CI and took
-92 minutes in run `009`.
+`make signoff` builds the design to GDS from a clean checkout, the ECO
+included, runs the whole `signoff` command with `--record`, which rewrites
+`runs/signoff.csv`, and runs the project's checks on the final design. It
+runs outside CI and took 92 minutes in run `009`.
 
 The hand-off views are built from the routed database into
 `build/handoff/`, and nothing of them is committed:
@@ -112,9 +128,9 @@ Other targets are described in [tools/README.rst](tools/README.rst) and
 | `model/` | C reference model and the vector generator |
 | `tests/` | Vector cases, latency, four-state, lane-count checks, simulation models |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | Floorplan, power grid, pin, scan and placement scripts |
+| `flow/` | Floorplan, power grid, pin, scan, placement, routing and ECO scripts |
 | `scripts/` | Floorplan, fanout, stage-balance, Vt and layout checks, worst-path listing, hand-off views, layout picture |
-| `mk/` | Make rules of the project's checks and the hand-off views |
+| `mk/` | Make rules of the ECO, the project's checks and the hand-off views |
 | `signoff/` | Sign-off configuration and the locked limits |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 | `runs/` | Table of runs and a record of each run that decided something |
