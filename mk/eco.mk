@@ -5,7 +5,7 @@
 RELEASE_COMMIT := 5d3bc4348af452a1fe4974b6fba665a0c56d023f
 RELEASE_TREE := $(CURDIR)/build/release-1.0
 RELEASE_RESULTS = $(RELEASE_TREE)/build/saltpan_vrc/results/asap7/saltpan_vrc/base
-RELEASE_DEF = $(RELEASE_TREE)/build/saltpan_vrc/final.def
+RELEASE_FINAL = $(RELEASE_TREE)/build/saltpan_vrc/final.def
 
 ECO_RESULTS = $(LAYOUT_WORK)/results/asap7/saltpan_vrc/eco
 ECO_REPORTS = $(LAYOUT_WORK)/reports/asap7/saltpan_vrc/eco
@@ -29,13 +29,16 @@ $(RELEASE_TREE)/Makefile:
 	git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_TREE)
 
 # Build the release to its final database
-# The release's own make runs in its tree and knows nothing of this one.
-release-layout: $(RELEASE_TREE)/Makefile
+# The release's own make runs in its tree and knows nothing of this one. Its
+# sources never change, so it runs once.
+$(RELEASE_FINAL): $(RELEASE_TREE)/Makefile
 	env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -C $(RELEASE_TREE) finish
+
+release-layout: $(RELEASE_FINAL)
 
 # Apply the change to a copy of the release's routed database
 $(eval $(call content_stamp,eco,flow/eco.tcl constraints/shift.sdc $(RELEASE_RESULTS)/6_1_fill.odb))
-$(STAMP_DIR)/eco.sha: release-layout
+$(STAMP_DIR)/eco.sha: $(RELEASE_FINAL)
 
 $(ECO_RESULTS)/6_1_fill.odb: $(STAMP_DIR)/eco.sha
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
