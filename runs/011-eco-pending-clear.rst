@@ -73,14 +73,30 @@ Checks
 ------
 
 On the working tree of commit ``67876d5`` with the ``ahb`` sweeps being
-added, a whole ``signoff run`` (``build/signoff-dry``) and the project's
-checks gave:
+added, a whole ``signoff run`` (``build/signoff-dry``, 77 minutes) and the
+project's checks gave:
 
 .. code-block:: text
 
    PASS  frozen       5 of 5 items passed, 668 s
    PASS  equiv        6 of 6 items passed, 1323 s
    PASS  slack        48 of 48 items passed, 1779 s
+   PASS  rtl          7 of 7 items passed, 3434 s
+   PASS  gatesim      24 of 24 items passed, 3572 s
+   PASS  drc          3 of 3 items passed, 4620 s
+   PASS  record       18 of 18 items passed, 0 s
+   ERROR coverage     1 of 2 items passed, 2550 s
+           error run: run test=ahb of saltpan_vrc_tb does not pass: ... ahb: no COMMIT taken before the cycle of the first beat
+   ERROR mutants      0 of 1 items passed, 3153 s
+   SIGNOFF FAIL saltpan_vrc (not signed off): 28 passed; failed: coverage, mutants; not applicable: antenna, rebuilt, levels, faults
+
+Coverage and mutants failed on the bench as it stood when they read it: the
+new sweep's own assertion that a COMMIT lands before the first beat's cycle
+failed in Verilator, from a lookup of the lowest sweep offset that only
+Verilator evaluated differently. The bench was mended before commit
+``c0d837f``, where lock, design, bench, mutants and coverage passed (16 bench
+items, 29 of 30 and 19 of 20 mutants, 100% of lines and branches). The record
+check found every figure within its bound of release 1.0's.
 
    Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0
 
@@ -133,4 +149,4 @@ Not run
 
 The sign-off run above read a bench that was being changed, so its bench,
 gatesim, mutant and coverage items count only for that state; the release
-run repeats them on the release commit.
+run repeats every check on the release commit.

@@ -110,7 +110,8 @@ instance count adds taps and the twelve SRAMs.
      - 83,400
      - 12,577
    * - ``011-eco-pending-clear``
-     - functional ECO on release 1.0's routed database, whole sign-off run
+     - functional ECO on release 1.0's routed database; whole sign-off run,
+       which failed coverage and mutants on a bench being changed
      - +18.0 (sign-off)
      - 0
      - +7.7 at FF (func), +5.8 at FF (shift)
