@@ -6,15 +6,16 @@ takes four voxels per ``clk`` cycle from the volume store on its west edge,
 sends finished rays to the warp unit on its east edge, and is programmed
 over an AHB-Lite slave on its south edge. Inside it holds about 84,000
 standard cells and twelve 256 x 128 SRAMs (83,399 cells and 12
-SRAMs in run ``011-eco-pending-clear``). This guide gives what you need to place
+SRAMs in run ``012-release-1.1``). This guide gives what you need to place
 the block, connect it, time it and bring it up. The port behaviour and the
 register map are in the Saltpan-VRC interface, the arithmetic in the
 Saltpan-VRC specification.
 
 Every measured figure below names the run that produced it, as listed in
 the table of runs, and every rule value names the document that sets it.
-The block is signed off: the whole sign-off run of ``009-clean-signoff``
-gave SIGNOFF PASS, and the project's checks passed on the final design.
+The block is signed off: the whole sign-off run of release 1.1
+(``012-release-1.1``) gave SIGNOFF PASS, and the project's checks passed on
+the final design.
 
 Outline and keep-out
 --------------------
@@ -51,13 +52,13 @@ M1 to M7 inside the square, and must leave M8 and M9 to the block's mesh.
 Runs ``004-tier-merge-and-routing`` to ``006-row-under-keep-out`` were built
 with a keep-out of 34.56 um at the core's corner. From run
 ``007-keep-out-at-die-corner`` on, the floorplan blocks the whole square of
-35.424 um from the die's corner, and in run ``009-clean-signoff`` the
+35.424 um from the die's corner, and in run ``012-release-1.1`` the
 floorplan check found no cell, pin or M1 to M7 shape in it on the final DEF.
 
-.. image:: ../runs/images/009-routed.png
+.. image:: ../runs/images/012-routed.png
    :width: 600
 
-The picture is the routed layout of run ``009-clean-signoff``: the slice
+The picture is the routed layout of run ``012-release-1.1``: the slice
 memories in two tiers at the west, the accumulator memories against the east
 edge below the keep-out, and the convolver lanes between them.
 
@@ -142,8 +143,8 @@ The test clock mux selects ``clk`` for the fabric half when ``test_mode`` is
 ``test_mode`` can cut an ``hclk`` pulse short. Change ``test_mode`` only
 while both resets are asserted.
 
-The ``clk`` tree of run ``009-clean-signoff`` reaches the registers at a
-mean of 316.8 ps after the ``clk`` pin at SS, with 20.9 ps of skew, 11.7 ps
+The ``clk`` tree of run ``012-release-1.1`` reaches the registers at a
+mean of 316.8 ps after the ``clk`` pin at SS, with 20.9 ps of skew, 11.6 ps
 of skew among the registers on port paths and a worst clock-pin slew of
 39.5 ps at TT. The memories hang on the register tree behind their clock
 gates, and the accumulator memories' gates one level above the leaves, so
@@ -231,14 +232,14 @@ once. Hold both high while you shift.
      - specification
    * - Flops per chain
      - 963 or 964, 15,414 in all, on the final netlist (six chains of 964)
-     - run ``011-eco-pending-clear``
+     - run ``012-release-1.1``
    * - Shift clock
      - 10 ns on ``clk``, with 1.25 ns port budgets in the ``shift``
        constraints
      - constraints of the ``shift`` mode
 
 The scan check traced every chain and shifted through it on the final
-netlist of run ``011-eco-pending-clear``.
+netlist of run ``012-release-1.1``.
 
 In the RTL, ``scan_out`` is tied to 0. The chains exist only in the layout's
 netlist, so simulate scan on that netlist.
@@ -272,12 +273,12 @@ grid is:
      - 1.6 um at 21.6 um
 
 Connect your grid to every M9 strap. The block's own static drop in run
-``009-clean-signoff`` is 1.14% on VDD (7.99 mV) and 1.09% on VSS (7.62 mV),
+``012-release-1.1`` is 1.14% on VDD (7.99 mV) and 1.09% on VSS (7.62 mV),
 against the specification's limit of 3% for each rail. That analysis fed
 each net at its M9 pins as an ideal source. The drop of your grid up to
 those straps adds to the block's own, so you must budget the two together, for each rail.
 
-Power on the workload is 101.5 mW at TT (run ``009-clean-signoff``), of
+Power on the workload is 101.5 mW at TT (run ``012-release-1.1``), of
 which the SRAM models give 50.8 mW.
 
 Timing models and constraints
@@ -326,16 +327,16 @@ block's mean register clock arrival to the block's pin. An output budget of
 267 ps means that the block leaves your logic 267 ps from its pin to the
 next mean arrival. Clock your neighbouring registers at about the block's
 mean register arrival, 317 ps after the ``clk`` pin at SS (run
-``009-clean-signoff``), to get those budgets. The Liberty arcs count from
+``012-release-1.1``), to get those budgets. The Liberty arcs count from
 the ``clk`` pin and include the block's tree. ``rst_n`` and ``hresetn`` are
 asynchronous, bounded to 667 ps from the pin with no hold check. In the
 functional mode ``test_mode`` and ``scan_en`` are held at 0, and the scan
 ports are bounded to 667 ps without a clock.
 
-Run ``009-clean-signoff`` met setup with +18.0 ps at SS, +122.8 ps at TT
-and +168.7 ps at FF in the functional mode, and +7,687 ps at SS in the
+Run ``012-release-1.1`` met setup with +18.0 ps at SS, +122.8 ps at TT
+and +169.1 ps at FF in the functional mode, and +7,688 ps at SS in the
 ``shift`` mode. Hold was met with +19.1, +15.6 and +7.7 ps at SS, TT and FF
-in the functional mode, and +19.1, +11.8 and +5.6 ps in the ``shift``
+in the functional mode, and +19.1, +11.9 and +5.8 ps in the ``shift``
 mode.
 
 Hand-off views
@@ -444,10 +445,10 @@ Open items
 ----------
 
 - No sign-off item is open. The views of release 1.0 and their read-back
-  are recorded in run ``010-release-1.0``, and the ECO of release 1.1 in
-  run ``011-eco-pending-clear``.
-- Setup at SS closes by +18.0 ps and hold at FF by +5.6 ps (run
-  ``009-clean-signoff``). The worst setup paths are the compositor's
+  are recorded in run ``010-release-1.0``, the ECO of release 1.1 in run
+  ``011-eco-pending-clear``, and its release in run ``012-release-1.1``.
+- Setup at SS closes by +18.0 ps and hold at FF by +5.8 ps (run
+  ``012-release-1.1``). The worst setup paths are the compositor's
   products from the accumulator memories and the convolver products from
   the tap copies, all within 4 ps of each other, and bound by logic depth.
 - The SRAM figures are estimates, and the SRAM layout is not part of the

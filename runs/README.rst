@@ -119,3 +119,12 @@ instance count adds taps and the twelve SRAMs.
      - 0 router violations
      - 83,399
      - 12,577
+   * - ``012-release-1.1``
+     - release: sign-off, release run and hand-off views of the ECO
+     - +18.0 (sign-off)
+     - 0
+     - +7.7 at FF (func), +5.8 at FF (shift)
+     - not run (incremental route)
+     - 0 judged markers
+     - 83,399
+     - 12,577

@@ -8,20 +8,19 @@ to back into 4,096 ray accumulators, and streams the finished rays to the
 warp unit. It is one flat block, `saltpan_vrc`, in ASAP7 at 1.5 GHz, with
 twelve 256 x 128 SRAMs and 83,399 placed cells.
 
-![Routed layout of release 1.0](runs/images/009-routed-small.png)
+![Routed layout of release 1.1](runs/images/012-routed-small.png)
 
-The picture shows the routed design of release 1.0 (runs `009` and `010`,
-the same layout), which release 1.1 keeps cell for cell but one flop: the
-slice memories in two tiers at the west, the accumulators against the east
-edge below the keep-out at the north-east corner, and the convolver lanes
-between them.
+The picture shows the routed design of release 1.1 (run `012`), which is
+release 1.0's cell for cell but one flop: the slice memories in two tiers at
+the west, the accumulators against the east edge below the keep-out at the
+north-east corner, and the convolver lanes between them.
 
 ## Releases
 
 | Release | Commit | Change |
 |---|---|---|
 | 1.0 | `5d3bc43`, tag `v1.0` | First release (run `010-release-1.0`) |
-| 1.1 | tag `v1.1` | STATUS.PENDING clears at the edge of a section's first beat, as the specification describes, so a COMMIT in the next cycle is accepted. Delivered as a functional ECO on release 1.0's routed database: one flop removed, no cell added or moved, ten nets routed again and the flop's output net gone, LEF and pins unchanged (run `011-eco-pending-clear`) |
+| 1.1 | `013b131`, tag `v1.1` | STATUS.PENDING clears at the edge of a section's first beat, as the specification describes, so a COMMIT in the next cycle is accepted. Delivered as a functional ECO on release 1.0's routed database: one flop removed, no cell added or moved, ten nets routed again and the flop's output net gone, LEF and pins unchanged (runs `011-eco-pending-clear` and `012-release-1.1`) |
 
 `make` rebuilds release 1.0 from its commit into `build/release-1.0` and
 applies the ECO to its routed database (`flow/eco.tcl`, `mk/eco.mk`), so a
@@ -30,39 +29,37 @@ integration notes ([doc/integration.rst](doc/integration.rst)).
 
 ## Status
 
-Release 1.0 is signed off: on a clean checkout of commit `5d3bc43`,
-`make signoff`, `make handoff` and
-`signoff run signoff/saltpan_vrc.toml --release` all passed, with SIGNOFF
-PASS in both sign-off runs (run `010-release-1.0`). Release 1.1, the commit
-tagged `v1.1`, applies its ECO to that layout. A whole sign-off run of the
-ECO's layout passed its frozen, equivalence and slack checks, with setup and
-hold as in release 1.0 (run `011-eco-pending-clear`); the sign-off of the
-release commit itself is to be recorded as run `012`. Figures below come from
-run `009` (release 1.0) where the ECO leaves them as they were, and from run
-`011` where it changed them. `signoff/pending` is empty.
+Release 1.1 is signed off. It is commit `013b131`, tagged `v1.1`: on a clean
+checkout of it, `make signoff` gave SIGNOFF PASS (29 checks passed, the
+others not applicable) and passed the project's checks on the final design,
+`signoff run signoff/saltpan_vrc.toml --release` gave SIGNOFF PASS, and
+`make handoff` wrote and read back every view (run `012-release-1.1`).
+Release 1.0 (commit `5d3bc43`, tag `v1.0`) was signed off the same way in
+run `010-release-1.0`. Every figure below comes from run `012` unless
+another run is named. `signoff/pending` is empty.
 
 | Target (requirements) | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 20 ps uncertainty | met at 667 ps | +18.0 ps (func), +7,687 ps (shift); TT +122.8 ps, FF +168.7 ps | `009` |
-| Hold at SS and FF, 10 ps uncertainty | met | func +19.1 ps SS, +7.7 ps FF; shift +19.1 ps SS, +5.8 ps FF | `011` |
-| Voxel input delay, west edge | 300 ps | constrained from the mean clock arrival; setup, hold and port skew (11.7 ps) pass | `009` |
-| Pixel output delay, east edge | 267 ps | constrained as above; pass | `009` |
-| AHB and scan delays, south edge | 1.25 ns | in the SDC of both modes; pass | `009` |
+| Core clock, setup at SS with 5% OCV and 20 ps uncertainty | met at 667 ps | +18.0 ps (func), +7,688 ps (shift); TT +122.8 ps, FF +169.1 ps | `012` |
+| Hold at SS and FF, 10 ps uncertainty | met | func +19.1 ps SS, +7.7 ps FF; shift +19.1 ps SS, +5.8 ps FF | `012` |
+| Voxel input delay, west edge | 300 ps | constrained from the mean clock arrival; setup, hold and port skew (11.6 ps) pass | `012` |
+| Pixel output delay, east edge | 267 ps | constrained as above; pass | `012` |
+| AHB and scan delays, south edge | 1.25 ns | in the SDC of both modes; pass | `012` |
 | Outline | 1.5:1 at 64% starting use, fixed at RTL freeze | die 265.68 x 177.12 um (47,057 um2, the locked goal), core 259.2 x 172.8 um, 62.7% starting use | `007`, `009` |
-| Keep-out | square at the north-east corner, side a fifth of the outline height, no cells and no M1 to M7 routing | 35.424 um from the die corner; no cell, pin or M1 to M7 shape in it on the final DEF | `009`, `make check-floorplan-final` |
-| Signal layers | M1 to M7, M8 and M9 for power | no net above M7 | `009` |
-| Static IR drop, SRAMs at 3 mW | within 3% per rail | VDD 1.14%, VSS 1.09% (estimate) | `009` |
-| SLVT share | at most 35% of cells | 18.92% of 83,400 cells | `009`, `make check-vt` |
-| Latency | at most 23 cycles, the same at every level | exactly 23 at levels 0 to 3, RTL and final netlist | `009`, `make latency` |
-| Fanout of datapath registers | at most 24 sinks | 20 on the final design | `009`, `make check-fanout` |
-| Stage balance | arithmetic stages within 133 ps (a fifth of the period), routed | 109.4 ps on the sign-off SPEF at SS | `009`, `make check-stage-balance` |
-| Throughput | one level-0 slice per 1,024 cycles at four lanes | `FIGURE slice_cycles 1024`, ratio 1.0 | `009` |
-| Size | about 85,000 placed instances and 12 SRAMs | 83,399 cells, 12 SRAMs; the RTL synthesizes to 69,861 cells | `011` |
-| Bit-exact results | against the C model | twelve bench runs pass on the RTL and the netlists | `009` |
-| Scan | 16 balanced chains, shift at 100 MHz | 16 chains of 963 or 964 flops (15,414) shift on the final netlist | `011`, `make check-scan` |
-| DRC and LVS | no error beyond a stock block's | 0 judged DRC markers, LVS clean (SRAMs as LEF abstracts) | `009` |
-| Power | estimate | 101.5 mW on the workload at TT, 50.8 mW of it the SRAM models | `009` |
-| Mutants and coverage | sign-off bars | 29 of 30 and 19 of 20 caught; 100% of lines and branches | `009` |
+| Keep-out | square at the north-east corner, side a fifth of the outline height, no cells and no M1 to M7 routing | 35.424 um from the die corner; no cell, pin or M1 to M7 shape in it on the final DEF | `012`, `make check-floorplan-final` |
+| Signal layers | M1 to M7, M8 and M9 for power | no net above M7 | `012` |
+| Static IR drop, SRAMs at 3 mW | within 3% per rail | VDD 1.14%, VSS 1.09% (estimate) | `012` |
+| SLVT share | at most 35% of cells | 18.92% of 83,399 cells | `012`, `make check-vt` |
+| Latency | at most 23 cycles, the same at every level | exactly 23 at levels 0 to 3, RTL and final netlist | `012`, `make latency` |
+| Fanout of datapath registers | at most 24 sinks | 20 on the final design | `012`, `make check-fanout` |
+| Stage balance | arithmetic stages within 133 ps (a fifth of the period), routed | 109.4 ps on the sign-off SPEF at SS | `012`, `make check-stage-balance` |
+| Throughput | one level-0 slice per 1,024 cycles at four lanes | `FIGURE slice_cycles 1024`, ratio 1.0 | `012` |
+| Size | about 85,000 placed instances and 12 SRAMs | 83,399 cells, 12 SRAMs; the RTL synthesizes to 69,861 cells | `012` |
+| Bit-exact results | against the C model | twelve bench runs pass on the RTL and the netlists | `012` |
+| Scan | 16 balanced chains, shift at 100 MHz | 16 chains of 963 or 964 flops (15,414) shift on the final netlist | `012`, `make check-scan` |
+| DRC and LVS | no error beyond a stock block's | 0 judged DRC markers, LVS clean (SRAMs as LEF abstracts) | `012` |
+| Power | estimate | 101.5 mW on the workload at TT, 50.8 mW of it the SRAM models | `012` |
+| Mutants and coverage | sign-off bars | 29 of 30 and 19 of 20 caught; 100% of lines and branches | `012` |
 
 Power and drop figures rest on the abstract SRAM models and are estimates.
 The kit has no SRAM layout, so the GDS carries the SRAMs' outlines and pins
@@ -104,7 +101,7 @@ is given in [tools/README.rst](tools/README.rst).
 `make signoff` builds the design to GDS from a clean checkout, the ECO
 included, runs the whole `signoff` command with `--record`, which rewrites
 `runs/signoff.csv`, and runs the project's checks on the final design. It
-runs outside CI and took 92 minutes in run `009`.
+runs outside CI and took 107 minutes in run `012`.
 
 The hand-off views are built from the routed database into
 `build/handoff/`, and nothing of them is committed:
