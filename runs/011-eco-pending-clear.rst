@@ -53,13 +53,13 @@ misses setup or hold in either mode.
    ECO: routing _015087_ again
    ...
    ECO: routing net8546 again
-   [INFO DRT-0199]   Number of violations = 0.
    ECO: func fast min u_vox_ingress.active_depth\[1\]$_SDFFE_PP0P_/SI slack 12.7 ps
    ECO: func slow max u_ahb_regs.u_core.pending_valid$_SDFFE_PP0P_/D slack 54.6 ps
    ECO: every changed endpoint meets setup and hold in both modes
 
-No changed endpoint missed, so the stage repaired nothing. The incremental
-route of the ten changed nets took 2 seconds.
+The router ended with no violation. No changed endpoint missed, so the stage
+repaired nothing. The incremental route of the ten changed nets took 2
+seconds.
 
 A first choice of exchange point cut chain 11 after a flop whose output also
 drives the tap-copy products. Its scan wire loaded that net, and setup at SS
@@ -96,9 +96,10 @@ failed in Verilator, from a lookup of the lowest sweep offset that only
 Verilator evaluated differently. The bench was mended before commit
 ``c0d837f``, where lock, design, bench, mutants and coverage passed (16 bench
 items, 29 of 30 and 19 of 20 mutants, 100% of lines and branches). The record
-check found every figure within its bound of release 1.0's.
+check found every figure within its bound of release 1.0's. The scan check
+on the ECO's netlist gave:
 
-   Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0
+.. code-block:: text
 
    scan: 15414 flops in 16 chains of 963 to 964, balanced within one flop
    SCAN PASS
@@ -132,9 +133,10 @@ The frozen check, against release 1.0's final DEF with placement, pins, pin
 order and outline kept and only the first-beat flag excepted, gave
 cells_added 0, cells_removed 1, cells_resized 0, cells_moved 0 and
 nets_rerouted 11: the ten nets that were routed again and the removed
-flop's output net, which is gone. eqcheck proved the ECO's netlist equal to the
-new RTL, and the same command on release 1.0's netlist ended without a
-proof (exit 2), so ``make eqcheck`` failed on it. The floorplan check on the
+flop's output net, which is gone. The equivalence checker proved the ECO's
+netlist equal to the new RTL with ``scan_en`` held at 0, and on release
+1.0's netlist it ended without a proof, so the equivalence target failed on
+it. The floorplan check on the
 final DEF passed, and the early constraint check on it passed its five
 items.
 
