@@ -71,7 +71,26 @@ routed-checks: synth layout
 	$(MAKE) eqcheck EQ_NETLIST=$(FINAL_RESULTS)/6_final.v EQ_DIR=build/eq-final
 
 # Everything that runs on each landing
-ci: model function latency xcheck lanes routed-checks
+# The lane-count builds run beside the layout, and the early check beside the
+# scan and equivalence checks. Each writes a folder of its own, and the log of
+# the one in the background is printed when it ends.
+CI_LOGS := build/logs
+ci: model function latency xcheck
+	@mkdir -p $(CI_LOGS)
+	@$(MAKE) lanes > $(CI_LOGS)/lanes.log 2>&1 & lanes=$$!; \
+	failed=""; \
+	$(MAKE) synth layout check-floorplan-final || failed="$$failed layout"; \
+	wait $$lanes || failed="$$failed lanes"; \
+	cat $(CI_LOGS)/lanes.log; \
+	if [ -n "$$failed" ]; then echo "ci: FAIL:$$failed"; exit 1; fi
+	@$(MAKE) early EARLY_DESIGN=$(LAYOUT_WORK)/final.def EARLY_DIR=build/signoff-early-final \
+		> $(CI_LOGS)/early.log 2>&1 & early=$$!; \
+	failed=""; \
+	$(MAKE) check-scan CHECK_STAGE=6_final || failed="$$failed scan"; \
+	$(MAKE) eqcheck EQ_NETLIST=$(FINAL_RESULTS)/6_final.v EQ_DIR=build/eq-final || failed="$$failed eqcheck"; \
+	wait $$early || failed="$$failed early"; \
+	cat $(CI_LOGS)/early.log; \
+	if [ -n "$$failed" ]; then echo "ci: FAIL:$$failed"; exit 1; fi
 	@echo "ci: all checks passed"
 
 # Sign-off from a clean checkout: layout to GDS, the sign-off command and the
