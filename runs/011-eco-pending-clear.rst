@@ -72,7 +72,7 @@ each chain on its own output.
 Checks
 ------
 
-On the working tree of commit ``67876d5`` with the ``ahb`` sweeps being
+On the working tree of commit ``206d93f`` with the ``ahb`` sweeps being
 added, a whole ``signoff run`` (``build/signoff-dry``, 77 minutes) and the
 project's checks gave:
 
