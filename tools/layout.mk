@@ -136,10 +136,13 @@ route-check: $(LAYOUT_REPORTS)/5_route_corners.rpt
 	tclsh scripts/check_layout.tcl $(LAYOUT_REPORTS)/5_route_corners.rpt
 
 # Write the final database, DEF, netlist and GDS, and check the final timing
+# The DEF and GDS are also copied to the names that sign-off reads.
 finish: route $(LAYOUT_RESULTS)/finish.stamp
 	$(LAYOUT_FLOW) finish
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-netlist LAYOUT_STAGE=6_final
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) finish-check
+	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_WORK)/final.def
+	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_WORK)/final.gds
 
 finish-check:
 	tclsh scripts/check_layout.tcl $(LAYOUT_REPORTS)/6_final_corners.rpt
