@@ -22,7 +22,7 @@ check-floorplan:
 	$(call check_floorplan,$(LAYOUT_RESULTS)/3_place.def,0)
 
 check-floorplan-final:
-	$(call check_floorplan,$(LAYOUT_WORK)/final.def,1)
+	$(call check_floorplan,$(ECO_FINAL_DEF),1)
 
 check-fanout:
 	$(call check_layout,check_fanout,$(CHECK_DESIGN))

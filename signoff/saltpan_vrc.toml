@@ -59,13 +59,6 @@ scheme = "qualified"
 from = ["u_ahb_regs.u_core.response_data", "u_ahb_regs.u_core.response_error"]
 reason = "held until the request falls and taken only after the synchronized acknowledge"
 
-# ECO of release 1.1 on the routed database of release 1.0
-[frozen]
-start = "build/release-1.0/build/saltpan_vrc/final.def"
-keep = ["placement", "pins", "pin_order", "outline"]
-except = ["u_vox_ingress.first_s0$_DFF_P_"]
-reason = "STATUS.PENDING now clears at the edge of a section's first beat, so the flag that marked the first beat one stage later has no load left and is removed"
-
 # Scan chains
 [[inserted]]
 hold = { scan_en = 0 }

@@ -10,6 +10,12 @@ set seeds {1 2}
 set latency 23
 set logs {}
 
+# Take the design description from DESIGN_JSON, by default the frozen design's
+set design_file design.json
+if {[info exists ::env(DESIGN_JSON)] && $::env(DESIGN_JSON) ne ""} {
+    set design_file $::env(DESIGN_JSON)
+}
+
 # Read the arguments
 # A netlist runs with -netlist FILE and one -cells FILE for each cell model file. -log FILE checks a
 # log of an earlier run instead of simulating.
@@ -47,7 +53,7 @@ if {[llength $logs] == 0} {
         set sources [concat [list $netlist] $cells]
         set label netlist
     } else {
-        set handle [open [file join $root design.json]]
+        set handle [open [file join $root $design_file]]
         set design [json::json2dict [read $handle]]
         close $handle
         set sources {}
@@ -63,6 +69,9 @@ if {[llength $logs] == 0} {
             lappend sources $models
         }
         set label rtl
+        if {$design_file ne "design.json"} {
+            set label rtl_[file tail [file dirname $design_file]]
+        }
     }
     set object [file join $work obj_${label}_$lanes]
     puts "building the $label harness at LANES $lanes"

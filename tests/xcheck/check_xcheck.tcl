@@ -17,8 +17,13 @@ if {![info exists ::env(FOUR_STATE_SIM)] || $::env(FOUR_STATE_SIM) eq ""} {
     fail "FOUR_STATE_SIM names no simulator command"
 }
 
-# List the sources
-set handle [open [file join $root design.json]]
+# List the sources of DESIGN_JSON, by default the frozen design's
+set design_file design.json
+if {[info exists ::env(DESIGN_JSON)] && $::env(DESIGN_JSON) ne ""} {
+    set design_file $::env(DESIGN_JSON)
+}
+puts "design description $design_file"
+set handle [open [file join $root $design_file]]
 set design [json::json2dict [read $handle]]
 close $handle
 set sources {}
@@ -38,6 +43,9 @@ foreach model {asap7_cells.v fakeram_256x128.v} {
 lappend sources [file join $root tests xcheck saltpan_xcheck_tb.sv]
 
 set work [file join $root build bench xcheck]
+if {$design_file ne "design.json"} {
+    set work [file join $root build bench xcheck_[file tail [file dirname $design_file]]]
+}
 file mkdir $work
 set file_list [file join $work files.f]
 set handle [open $file_list w]
