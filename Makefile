@@ -26,7 +26,7 @@ include tools/sim.mk
 include mk/checks.mk
 include mk/handoff.mk
 
-.PHONY: ci model function function-eco latency latency-eco lanes xcheck xcheck-eco placed-checks routed-checks signoff handoff stage-report
+.PHONY: ci model function function-eco latency latency-eco lanes xcheck xcheck-eco power-split placed-checks routed-checks signoff handoff stage-report
 
 # Model unit test and vector regeneration
 model:
@@ -56,6 +56,11 @@ latency-eco: eco-src
 
 xcheck-eco: eco-src
 	DESIGN_JSON=eco/design.json tclsh tests/xcheck/check_xcheck.tcl
+
+# Power split of a whole sign-off run by component and threshold voltage
+POWER_RUN ?= build/signoff-release
+power-split:
+	python3 scripts/power_split.py $(POWER_RUN)
 
 # Checks on the placed design
 PLACED_STAGE := 3_place

@@ -342,8 +342,9 @@ mode.
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff/`` and reads each one
-back in a fresh session. It ends with ``handoff: PASS`` only when every view
+``make handoff`` writes the views from the ECO's final database, which is
+the delivered layout, into ``build/handoff/`` and reads each one back in a
+fresh session. It ends with ``handoff: PASS`` only when every view
 reads back, and otherwise names each view that failed. ``HANDOFF_ODB``,
 ``HANDOFF_FLOW_GDS`` and ``HANDOFF_DIR`` point it at another routed database
 and folder.
@@ -425,6 +426,42 @@ from release 1.0. Generate test patterns from the 1.1 netlist.
      - Rewritten from the changed database. ``vox_valid`` now also reaches
        PENDING, so its setup arc at SS grew by up to 2.9 ps. Every other
        arc moved by at most 0.2 ps, and the area by 0.36 um2
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 delivers the layout of release 1.1 in the form that the
+Saltpan-VRC requirements set for a change made as an ECO. Its function and
+layout are those of 1.1, and its final DEF is 1.1's byte for byte (run
+``013-eco-form``).
+
+The tree keeps the frozen design and the ECO apart. ``rtl/``, ``tb/`` and
+the flow are release 1.0's, and ``make`` rebuilds release 1.0's routed
+database from them. The RTL change and the bench runs that hold only with
+it are patches in ``eco/``, which ``make`` applies to a copy in
+``build/eco/src``. The ECO script runs on the frozen routed database. Each
+part has its own sign-off configuration, and both include the same locked
+limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Design
+     - Signs off
+   * - ``signoff/saltpan_vrc.toml``
+     - ``design.json``: release 1.0's RTL and bench, and the frozen layout
+       in ``build/saltpan_vrc``
+     - The frozen database that the ECO starts from
+   * - ``signoff/saltpan_vrc_eco.toml``
+     - ``eco/design.json``: the patched RTL and bench, the ECO's netlists
+       and the ECO's layout in ``build/eco``, held to the frozen layout by
+       a ``[frozen]`` table
+     - The delivered layout
+
+The hand-off views come from the ECO's final database. A tree without the
+history of the project builds every view, since nothing is taken from an
+older commit.
 
 Estimates
 ---------

@@ -22,7 +22,8 @@ FINAL_REPORTS = $(ECO_REPORTS)
 .PHONY: eco-src eco eco-finish eco-layout
 
 # Copy rtl/ and tb/ and apply the patches
-# A patch that no longer applies stops here, and the copy is not marked done.
+# A patch that no longer applies stops here, before any of it is applied, and
+# the copy is not marked done.
 $(eval $(call content_stamp,eco_src,$(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES)))
 
 $(ECO_SRC)/applied: $(STAMP_DIR)/eco_src.sha
@@ -31,10 +32,11 @@ $(ECO_SRC)/applied: $(STAMP_DIR)/eco_src.sha
 	cp -r rtl tb $(ECO_SRC)/
 	@for patch in $(ECO_PATCHES); do \
 		echo "eco: applying $$patch"; \
-		if ! patch -d $(ECO_SRC) -p1 --batch --forward --no-backup-if-mismatch --reject-file=- < $$patch; then \
+		if ! patch -d $(ECO_SRC) -p1 --batch --forward --dry-run < $$patch; then \
 			echo "eco: $$patch no longer applies to rtl/ and tb/; write it again against them"; \
 			exit 1; \
 		fi; \
+		patch -d $(ECO_SRC) -p1 --batch --forward --no-backup-if-mismatch --quiet < $$patch; \
 	done
 	touch $@
 
