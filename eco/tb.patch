@@ -2,7 +2,7 @@ Sweep COMMITs and STATUS reads across a section's first beat
 
 --- a/tb/saltpan_vrc_tb.sv
 +++ b/tb/saltpan_vrc_tb.sv
-@@ -1252,11 +1252,14 @@
+@@ -1265,11 +1265,14 @@
    int          crossing_edges = -1;
    int          start_points = 0;
    int          start_delay [START_POINTS];
@@ -17,7 +17,7 @@ Sweep COMMITs and STATUS reads across a section's first beat
    longint      start_read_data [START_POINTS][2];
    logic [31:0] start_read_status [START_POINTS][2];
    logic        start_read_error [START_POINTS][2];
-@@ -1361,17 +1364,20 @@
+@@ -1374,17 +1377,20 @@
      return $sformatf("E%s%0d", offset > 0 ? "+" : "-", offset > 0 ? offset : -offset);
    endfunction
  
@@ -43,7 +43,7 @@ Sweep COMMITs and STATUS reads across a section's first beat
      prepare_stream(1, 2);
      status_watch_from_idle();
      source_stop = section_first_beat[1];
-@@ -1390,19 +1396,23 @@
+@@ -1403,19 +1409,23 @@
      write_geometry(2);
      start_sections[p] = sections_read;
  
@@ -71,7 +71,7 @@ Sweep COMMITs and STATUS reads across a section's first beat
          for (int i = 0; i < START_GAP; i++) begin
            sequence_add(1'b0, TRANS_IDLE, ADDRESS_ID, 1'b0, 3'd2, 32'd0);
          end
-@@ -1415,15 +1425,19 @@
+@@ -1428,15 +1438,19 @@
          source_stop = section_first_beat[3];
        end
      join
@@ -93,7 +93,7 @@ Sweep COMMITs and STATUS reads across a section's first beat
      wait_readouts(3, 4000);
      start_first[p] = section_first_edge[1];
      start_last[p] = section_last_edge[1];
-@@ -1441,10 +1455,14 @@
+@@ -1454,10 +1468,14 @@
      longint high;
      longint first;
      longint taken;
@@ -108,7 +108,7 @@ Sweep COMMITs and STATUS reads across a section's first beat
      int     reads_at_start;
      int     reads_before_start;
  
-@@ -1453,7 +1471,8 @@
+@@ -1466,7 +1484,8 @@
      high = 1000;
      for (int p = 0; p < start_points; p++) begin
        for (int r = 0; r < 2; r++) begin
@@ -118,7 +118,7 @@ Sweep COMMITs and STATUS reads across a section's first beat
            offset = start_first[p] - start_read_data[p][r];
            if (start_read_status[p][r][1] === 1'b1) begin
              low = offset + 1 > low ? offset + 1 : low;
-@@ -1469,47 +1488,66 @@
+@@ -1482,47 +1501,66 @@
  
      reads_at_start = 0;
      reads_before_start = 0;
@@ -210,7 +210,7 @@ Sweep COMMITs and STATUS reads across a section's first beat
      check(reads_before_start > 0, "no STATUS read taken in the cycle ending at E");
      check(reads_at_start > 0, "no STATUS read taken in the cycle ending at E+1");
      note($sformatf("STATUS reads taken in the cycles ending at E and E+1: %0d and %0d", reads_before_start,
-@@ -1784,9 +1822,10 @@
+@@ -1949,9 +1987,10 @@
            "case has no two short level-3 sections on the loaded tables");
      check_held_readout();
  

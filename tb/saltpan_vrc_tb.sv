@@ -372,6 +372,8 @@ module saltpan_vrc_tb;
   longint      slice_edge = 0;
   longint      slice_cycles_max = 0;
   int          slice_intervals = 0;
+  int          replay_section = -1;
+  int          source_replays = 0;
 
   // Section and readout events, in the order they happen, for the STATUS checks
   int          sections_started = 0;
@@ -433,6 +435,12 @@ module saltpan_vrc_tb;
     end
     source_index++;
     beats_taken++;
+
+    // Stream the replayed section again
+    if (source_replays > 0 && source_index == section_first_beat[replay_section + 1]) begin
+      source_index = section_first_beat[replay_section];
+      source_replays--;
+    end
   endfunction
 
   always @(posedge clk) begin : voxel_source
@@ -494,6 +502,7 @@ module saltpan_vrc_tb;
   int          pixel_limit = -1;
   int          pixel_beats_taken = 0;
   int          sections_read = 0;
+  int          sink_replays = 0;
   int          mismatches = 0;
   longint      pixel_edge [PIXEL_WORDS];
 
@@ -539,6 +548,10 @@ module saltpan_vrc_tb;
       sink_section++;
       sink_beat = 0;
       sections_read++;
+      if (sink_replays > 0 && sink_section == replay_section + 1) begin
+        sink_section = replay_section;
+        sink_replays--;
+      end
     end
   endfunction
 
@@ -1516,6 +1529,158 @@ module saltpan_vrc_tb;
                    reads_at_start));
   endtask
 
+  // Return the z entry of center slice 1 of section k
+  function automatic int z_entry(input int k);
+    int offset;
+    int phase;
+    offset = int'(program_memory[12 * k + 8]) + int'(program_memory[12 * k + 9]);
+    phase = (offset + 1024) >>> 11;
+    phase = phase < -16 ? -16 : phase > 15 ? 15 : phase;
+    return 64 + (phase & 31);
+  endfunction
+
+  // Write a table entry around the first beat of a section
+  // The entry is the z entry of section 1's only center slice, so every valid ray of that section
+  // reads it. A write that the core takes up to the cycle of the first beat replaces a wrong value
+  // with the model's, and must end with OKAY. A write that the core takes in the cycle after the first
+  // beat brings a wrong value, and must end with ERROR. Section 1 must match the model either way.
+  // The first beat is released from the write's first data-phase edge, so that the core takes the
+  // write in the cycle ending at E + offset.
+  task automatic table_write_at_section_start(input int offset);
+    int          entry;
+    logic [31:0] model_value;
+    logic [31:0] written;
+    longint      target;
+    longint      taken;
+    logic        refused;
+
+    check(crossing_edges >= 0, "table write around a first beat: core cycle of the write unknown");
+    entry = z_entry(1);
+    model_value = table_memory[96 * section_table_set[1] + entry];
+    written = offset <= 0 ? model_value : ~model_value;
+    prepare_stream(1, 2);
+    source_stop = section_first_beat[1];
+    source_enable = 1'b1;
+    write_geometry(1);
+    ahb_write(table_address(entry), offset <= 0 ? ~model_value : model_value, 1'b0);
+
+    // Commit section 1's set with its first beat held back
+    wait_hclk(START_GAP);
+    commit_set();
+    write_geometry(2);
+
+    // Start from an hclk edge in the middle of a clk cycle, as the sweep that fixed the crossing did
+    wait_hclk(START_GAP);
+    do begin
+      @(posedge hclk);
+    end while ($realtime - clk_edge_time < 0.3 * period_ns || $realtime - clk_edge_time > 0.7 * period_ns);
+
+    // Release the first beat two edges before the edge at which it must be taken
+    sequence_data_clk[0] = NEVER;
+    fork
+      begin
+        wait_hclk(2);
+        sequence_clear();
+        sequence_write_word(table_address(entry), written);
+        sequence_run();
+      end
+      begin
+        wait (sequence_data_clk[0] != NEVER);
+        target = sequence_data_clk[0] + crossing_edges - offset;
+        while (clk_cycle < target - 1) begin
+          @(posedge clk);
+          #0.1;
+        end
+        source_stop = section_first_beat[3];
+      end
+    join
+    refused = sequence_error[0];
+    taken = sequence_data_clk[0] + crossing_edges;
+
+    // Commit section 2's set once section 1 runs
+    wait_beats(1, 4000);
+    commit_set();
+    wait_readouts(3, 4000);
+    note($sformatf("table write %h to %h taken in the cycle ending at %s: %s", written, table_address(entry),
+                   edge_name(taken - section_first_edge[1]), refused ? "ERROR" : "OKAY"));
+    check(section_first_edge[1] == target,
+          $sformatf("first beat at edge %0d, expected %0d for a table write taken in the cycle ending at %s",
+                    section_first_edge[1], target, edge_name(offset)));
+    check(refused === (offset > 0),
+          $sformatf("table write taken in the cycle ending at %s ends with hresp %b, expected %s",
+                    edge_name(taken - section_first_edge[1]), refused, offset > 0 ? "ERROR" : "OKAY"));
+    ahb_read_expect(table_address(entry), readback_value(table_address(entry), model_value));
+    check_idle(sections_read);
+  endtask
+
+  // Readouts counted by the ahb run, past a carry out of the low byte of SECTIONS
+  int sections_target = 260;
+
+  // Count readouts over back-to-back replays of section 1
+  // Each replay is committed once the one before has started, and STATUS is read once per replay.
+  // SECTIONS must lie between the readouts that ended before the read and those that ended before it
+  // finished, modulo 65536, and must fall back only where the count passes a multiple of 65536.
+  task automatic count_sections(input int target);
+    int          replays;
+    int          started;
+    int          first_count;
+    int          least;
+    int          most;
+    int          wraps;
+    logic [15:0] previous;
+    logic [15:0] sections;
+
+    first_count = sections_read;
+    replays = target - first_count;
+    check(replays > 0, $sformatf("SECTIONS already at %0d, past the target of %0d", first_count, target));
+    prepare_stream(1, 1);
+    replay_section = 1;
+    source_replays = replays - 1;
+    sink_replays = replays - 1;
+    write_geometry(1);
+    source_enable = 1'b1;
+    started = sections_started;
+    previous = 16'(first_count);
+    wraps = 0;
+    for (int i = 0; i < replays; i++) begin
+      while (sections_started < started + i) begin
+        @(posedge clk);
+      end
+      commit_set();
+
+      // Read STATUS against the readouts around the read
+      least = sections_read;
+      sequence_clear();
+      sequence_read_word(ADDRESS_STATUS);
+      sequence_run();
+      most = sections_read;
+      sections = sequence_rdata[0][31:16];
+      check(sequence_error[0] === 1'b0 && int'(16'(sections - 16'(least))) <= most - least,
+            $sformatf("STATUS %h hresp %b, expected SECTIONS of %0d to %0d modulo 65536", sequence_rdata[0],
+                      sequence_error[0], least, most));
+      if (sections < previous) begin
+        wraps++;
+      end
+      previous = sections;
+      if (i % 1024 == 1023) begin
+        note($sformatf("%0d readouts, STATUS %h", sections_read, sequence_rdata[0]));
+      end
+    end
+    wait_readouts(2, 4000);
+    source_replays = 0;
+    sink_replays = 0;
+    replay_section = -1;
+    check_idle(sections_read);
+    if (16'(sections_read) < previous) begin
+      wraps++;
+    end
+    check(sections_read == target && wraps == target / 65536 - first_count / 65536,
+          $sformatf("%0d readouts with SECTIONS falling back %0d times, expected %0d readouts", sections_read,
+                    wraps, target));
+    note($sformatf("SECTIONS counted readouts %0d to %0d and fell back %0d times", first_count + 1, sections_read,
+                   wraps));
+  endtask
+
   task automatic test_ahb();
     logic [31:0] data;
     logic        error;
@@ -1790,6 +1955,11 @@ module saltpan_vrc_tb;
     end
     check_section_starts();
 
+    note("table writes around the first beat of a section");
+    for (int offset = -1; offset <= 1; offset++) begin
+      table_write_at_section_start(offset);
+    end
+
     note("COMMIT around the end of a section");
     for (int release_delay = 0; release_delay <= 14; release_delay++) begin
       commit_at_section_end(release_delay);
@@ -1799,6 +1969,9 @@ module saltpan_vrc_tb;
     note($sformatf("COMMITs that met the last flush beat: %0d, taken after it: %0d", commits_at_flush_end,
                    commits_after_flush));
     note($sformatf("%0d STATUS reads checked against the streams", status_reads));
+
+    note("SECTIONS over back-to-back short sections");
+    count_sections(sections_target);
   endtask
 
   // Core reset
@@ -2195,6 +2368,7 @@ module saltpan_vrc_tb;
   endtask
 
   // Watchdog
+  // A run that counts more sections (+sections) gets 64 more cycles for each.
   longint watchdog_cycles = 600000;
 
   initial begin : watchdog
@@ -2211,6 +2385,9 @@ module saltpan_vrc_tb;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
+    end
+    if ($value$plusargs("sections=%d", sections_target)) begin
+      watchdog_cycles += 64 * longint'(sections_target);
     end
     source_random = xorshift(32'h2545_F491 ^ 32'(seed));
     sink_random = xorshift(32'h9E37_79B9 ^ (32'(seed) << 8));
