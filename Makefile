@@ -26,7 +26,7 @@ include tools/sim.mk
 include mk/checks.mk
 include mk/handoff.mk
 
-.PHONY: ci model function function-eco latency latency-eco lanes xcheck xcheck-eco power-split placed-checks routed-checks signoff handoff stage-report
+.PHONY: ci model function function-eco latency latency-eco lanes xcheck xcheck-eco sections-wrap power-split placed-checks routed-checks signoff handoff stage-report
 
 # Model unit test and vector regeneration
 model:
@@ -56,6 +56,11 @@ latency-eco: eco-src
 
 xcheck-eco: eco-src
 	DESIGN_JSON=eco/design.json tclsh tests/xcheck/check_xcheck.tcl
+
+# SECTIONS wrap on both RTLs, too long for the sign-off command's bench runs
+sections-wrap: eco-src
+	tests/wrap/check_wrap.sh design.json
+	tests/wrap/check_wrap.sh eco/design.json
 
 # Power split of a whole sign-off run by component and threshold voltage
 POWER_RUN ?= build/signoff-release
