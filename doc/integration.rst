@@ -491,7 +491,11 @@ Open items
 - The SRAM figures are estimates, and the SRAM layout is not part of the
   block.
 - ``ahb_htrans[0]`` and ``ahb_hwdata[31:27]`` are not read.
-- STATUS.SECTIONS counts modulo 65536, which no test reaches.
+- STATUS.SECTIONS counts modulo 65536. The sign-off bench counts 260
+  readouts, past the low byte, and the wrap itself runs only in
+  ``make sections-wrap`` (65,538 readouts, about a minute a run), outside
+  sign-off (run ``013-eco-form``).
 - A table write that reaches the core in the cycle of a section's first
-  beat is used by that section, but the crossing decides that cycle, so
+  beat is used by that section, and one in the next cycle ends with ERROR
+  (bench run ``ahb``). The crossing decides which cycle a write reaches, so
   write tables only while STATUS.ACTIVE is 0.

@@ -94,10 +94,11 @@ STATUS read against the readouts before and after it. The plusarg
 needs no reference into the block, so the same check runs on the
 netlists.
 
-The wrap itself was run by hand in Verilator with
-``+test=ahb +sections=65538`` on both configurations. It passed in
-3,724,383 cycles on the frozen design and 3,741,078 on the ECO, and took
-about 65 s each.
+``make sections-wrap`` runs the wrap itself with
+``+test=ahb +sections=65538`` on both configurations, in Verilator outside
+sign-off (``tests/wrap/check_wrap.sh``). In run ``013-eco-form`` it passed in
+3,724,383 cycles on the frozen design and 3,741,078 on the ECO, about a
+minute each, and failed on a copy of the RTL whose SECTIONS holds at 65535.
 Sign-off does not repeat that run, so the wrap and bits 9 to 15 of
 SECTIONS are checked neither on the netlists nor against mutants. The
 replays all use one section of the ``mixed`` case with the same data.

@@ -128,3 +128,13 @@ instance count adds taps and the twelve SRAMs.
      - 0 judged markers
      - 83,399
      - 12,577
+   * - ``013-eco-form``
+     - frozen tree and ECO rebuilt from the checkout alone, equal to
+       releases 1.0 and 1.1; ECO configuration signed off without the bench
+     - +18.0 (sign-off)
+     - 0
+     - +7.7 at FF (func), +5.8 at FF (shift)
+     - not run (incremental route)
+     - 0 judged markers
+     - 83,399
+     - 12,577

@@ -8,35 +8,53 @@ to back into 4,096 ray accumulators, and streams the finished rays to the
 warp unit. It is one flat block, `saltpan_vrc`, in ASAP7 at 1.5 GHz, with
 twelve 256 x 128 SRAMs and 83,399 placed cells.
 
-![Routed layout of release 1.1](runs/images/012-routed-small.png)
+![Routed layout of release 1.2](runs/images/012-routed-small.png)
 
-The picture shows the routed design of release 1.1 (run `012`), which is
-release 1.0's cell for cell but one flop: the slice memories in two tiers at
-the west, the accumulators against the east edge below the keep-out at the
-north-east corner, and the convolver lanes between them.
+The picture shows the routed design of release 1.2, whose final DEF is
+release 1.1's byte for byte (picture from run `012`): the slice memories in
+two tiers at the west, the accumulators against the east edge below the
+keep-out at the north-east corner, and the convolver lanes between them.
 
 ## Releases
 
 | Release | Commit | Change |
 |---|---|---|
-| 1.0 | `5d3bc43`, tag `v1.0` | First release (run `010-release-1.0`) |
-| 1.1 | `013b131`, tag `v1.1` | STATUS.PENDING clears at the edge of a section's first beat, as the specification describes, so a COMMIT in the next cycle is accepted. Delivered as a functional ECO on release 1.0's routed database: one flop removed, no cell added or moved, ten nets routed again and the flop's output net gone, LEF and pins unchanged (runs `011-eco-pending-clear` and `012-release-1.1`) |
+| 1.0 | `5d3bc43` | First release (run `010-release-1.0`) |
+| 1.1 | `013b131` | STATUS.PENDING clears at the edge of a section's first beat, as the specification describes, so a COMMIT in the next cycle is accepted. Delivered as a functional ECO on release 1.0's routed database: one flop removed, no cell added or moved, ten nets routed again and the flop's output net gone, LEF and pins unchanged (runs `011-eco-pending-clear` and `012-release-1.1`) |
+| 1.2 | not yet released | The layout and function of release 1.1, with the ECO in its own form: `rtl/`, `tb/` and the flow are release 1.0's, the RTL change and its bench runs are patches in `eco/`, and the ECO has its own sign-off configuration (runs `013-eco-form` and `014-release-1.2`) |
 
-`make` rebuilds release 1.0 from its commit into `build/release-1.0` and
-applies the ECO to its routed database (`flow/eco.tcl`, `mk/eco.mk`), so a
-clone must hold commit `5d3bc43`. The changes for the chip are in the
-integration notes ([doc/integration.rst](doc/integration.rst)).
+## Arrangement
+
+The delivered design is a frozen design with an ECO on its routed database.
+
+| Part | Files | Sign-off configuration |
+|---|---|---|
+| Frozen design (release 1.0) | `rtl/`, `tb/`, `flow/`, `constraints/`, `design.json` | `signoff/saltpan_vrc.toml` |
+| ECO (the delivered design) | `eco/rtl.patch`, `eco/tb.patch`, `eco/design.json`, `flow/eco.tcl` | `signoff/saltpan_vrc_eco.toml` |
+
+`make finish` builds the frozen design's routed database from this checkout
+alone. `make eco-src` copies `rtl/` and `tb/` to `build/eco/src` and applies
+the patches there, `make eco-layout` runs the ECO on a copy of the frozen
+routed database, and the ECO's synthesis, bench, mutants, coverage and
+equivalence read the patched copy. Both configurations include the locked
+limits, `signoff/saltpan_vrc.limits.toml`. The ECO's configuration holds
+its layout to the frozen one with a `[frozen]` table and its own goals, and
+signs off the delivered layout. The hand-off views come from the ECO's
+database. The changes for the chip are in the integration notes
+([doc/integration.rst](doc/integration.rst)).
 
 ## Status
 
-Release 1.1 is signed off. It is commit `013b131`, tagged `v1.1`: on a clean
-checkout of it, `make signoff` gave SIGNOFF PASS (29 checks passed, the
-others not applicable) and passed the project's checks on the final design,
+Release 1.1 is signed off. It is commit `013b131`: on a clean checkout of
+it, `make signoff` gave SIGNOFF PASS (29 checks passed, the others not
+applicable) and passed the project's checks on the final design,
 `signoff run signoff/saltpan_vrc.toml --release` gave SIGNOFF PASS, and
 `make handoff` wrote and read back every view (run `012-release-1.1`).
-Release 1.0 (commit `5d3bc43`, tag `v1.0`) was signed off the same way in
-run `010-release-1.0`. Every figure below comes from run `012` unless
-another run is named. `signoff/pending` is empty.
+Release 1.0 (commit `5d3bc43`) was signed off the same way in run
+`010-release-1.0`. This tree holds the same layout in the ECO's own form
+(run `013-eco-form`); its sign-off as release 1.2 is not yet recorded.
+Every figure below comes from run `012` unless another run is named.
+`signoff/pending` and `tb/pending` are empty.
 
 | Target (requirements) | Required | Measured | Run |
 |---|---|---|---|
@@ -77,7 +95,7 @@ its commit.
 
 You need the machine's `signoff` command (the project's sign-off), the
 OpenROAD flow scripts in `$FLOW_HOME`, the ASAP7 platform, Verilator,
-OpenROAD, Tcl and gcc. The synthesis, place-and-route, simulation and
+OpenROAD, Tcl, gcc and patch. The synthesis, place-and-route, simulation and
 equivalence tools, their versions and which step each one runs are listed in
 [tools/README.rst](tools/README.rst).
 
@@ -87,23 +105,24 @@ The test command, which CI runs on every landing, is:
 make ci
 ```
 
-It runs the model's unit test and checks the committed vectors, the sign-off
-command's lock, design, bench, mutant and coverage checks, the latency,
-four-state and lane-count checks, and synthesis. It then builds the
-delivered layout at full size: release 1.0 from its commit, through
-placement, clock trees and routing, and the ECO on its routed database, each
-of which fails on a router violation, an unrouted net or a negative slack.
-The floorplan, keep-out and scan-chain checks and the early constraint
-check run on the final DEF, the scan check shifts through every chain of the
-final netlist, and the final netlist is proved equal to the RTL. Its time
-is given in [tools/README.rst](tools/README.rst).
+It runs the model's unit test and checks the committed vectors, the latency
+and four-state checks on both RTLs, the sign-off command's lock, design and
+bench checks on both configurations with mutants and coverage on the ECO's,
+and the lane-count checks. It then builds the delivered layout at full
+size from the checkout alone: the frozen design through placement, clock
+trees and detailed routing to its final database, and the ECO on that
+routed database, each of which fails on a router violation, an unrouted net
+or a negative slack. The floorplan, keep-out and scan-chain checks and the
+early constraint check run on the ECO's final DEF, the scan check shifts
+through every chain of its final netlist, and that netlist is proved equal
+to the patched RTL. Its time is given in [tools/README.rst](tools/README.rst).
 
-`make signoff` builds the design to GDS from a clean checkout, the ECO
-included, runs the whole `signoff` command with `--record`, which rewrites
-`runs/signoff.csv`, and runs the project's checks on the final design. It
-runs outside CI and took 107 minutes in run `012`.
+`make signoff` builds both layouts to GDS from a clean checkout, runs the
+whole `signoff` command with `--record` on the ECO's configuration and then
+on the frozen design's, which rewrites `runs/signoff.csv`, and runs the
+project's checks on the delivered design. It runs outside CI.
 
-The hand-off views are built from the routed database into
+The hand-off views are built from the ECO's final database into
 `build/handoff/`, and nothing of them is committed:
 
 | Target | Views |
@@ -120,14 +139,15 @@ Other targets are described in [tools/README.rst](tools/README.rst) and
 | Folder | Content |
 |---|---|
 | `doc/` | Specification, interface, integration notes, design review, verification |
-| `rtl/` | SystemVerilog, one module per file |
-| `tb/` | Self-checking testbench |
+| `rtl/` | SystemVerilog of the frozen design, one module per file |
+| `eco/` | The ECO's RTL and bench patches and its design description |
+| `tb/` | Self-checking testbench of the frozen design, with the runs that hold on both RTLs |
 | `model/` | C reference model and the vector generator |
 | `tests/` | Vector cases, latency, four-state, lane-count checks, simulation models |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Floorplan, power grid, pin, scan, placement, routing and ECO scripts |
 | `scripts/` | Floorplan, fanout, stage-balance, Vt and layout checks, worst-path listing, hand-off views, layout picture |
 | `mk/` | Make rules of the ECO, the project's checks and the hand-off views |
-| `signoff/` | Sign-off configuration and the locked limits |
+| `signoff/` | Sign-off configurations of the frozen design and the ECO, and the locked limits |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 | `runs/` | Table of runs and a record of each run that decided something |
