@@ -6,16 +6,17 @@ takes four voxels per ``clk`` cycle from the volume store on its west edge,
 sends finished rays to the warp unit on its east edge, and is programmed
 over an AHB-Lite slave on its south edge. Inside it holds about 84,000
 standard cells and twelve 256 x 128 SRAMs (83,399 cells and 12
-SRAMs in run ``012-release-1.1``). This guide gives what you need to place
+SRAMs in run ``014-release-1.2``). This guide gives what you need to place
 the block, connect it, time it and bring it up. The port behaviour and the
 register map are in the Saltpan-VRC interface, the arithmetic in the
 Saltpan-VRC specification.
 
 Every measured figure below names the run that produced it, as listed in
 the table of runs, and every rule value names the document that sets it.
-The block is signed off: the whole sign-off run of release 1.1
-(``012-release-1.1``) gave SIGNOFF PASS, and the project's checks passed on
-the final design.
+The block is signed off: in run ``014-release-1.2`` the whole sign-off run
+of the ECO's configuration, which signs off the delivered layout, and that
+of the frozen design's gave SIGNOFF PASS, the release run gave SIGNOFF
+PASS, and the project's checks passed on the delivered design.
 
 Outline and keep-out
 --------------------
@@ -279,7 +280,30 @@ each net at its M9 pins as an ideal source. The drop of your grid up to
 those straps adds to the block's own, so you must budget the two together, for each rail.
 
 Power on the workload is 101.5 mW at TT (run ``012-release-1.1``), of
-which the SRAM models give 50.8 mW.
+which the SRAM models give 50.8 mW. Run ``014-release-1.2`` splits it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Internal (mW)
+     - Switching (mW)
+     - Leakage (mW)
+   * - SRAM models
+     - 13.13
+     - 0.15
+     - 1.547
+   * - LVT standard cells, with taps, fillers and decaps
+     - 30.32
+     - 13.19
+     - 0.085
+   * - SLVT standard cells
+     - 4.61
+     - 2.27
+     - 0.176
+
+A static estimate of 3 mW for each SRAM (36 mW) comes on top. Every figure
+is an estimate, since the SRAMs are abstract models.
 
 Timing models and constraints
 -----------------------------
@@ -483,9 +507,11 @@ Open items
 
 - No sign-off item is open. The views of release 1.0 and their read-back
   are recorded in run ``010-release-1.0``, the ECO of release 1.1 in run
-  ``011-eco-pending-clear``, and its release in run ``012-release-1.1``.
+  ``011-eco-pending-clear``, its release in run ``012-release-1.1``, the
+  ECO's own form in run ``013-eco-form`` and release 1.2 in run
+  ``014-release-1.2``.
 - Setup at SS closes by +18.0 ps and hold at FF by +5.8 ps (run
-  ``012-release-1.1``). The worst setup paths are the compositor's
+  ``014-release-1.2``). The worst setup paths are the compositor's
   products from the accumulator memories and the convolver products from
   the tap copies, all within 4 ps of each other, and bound by logic depth.
 - The SRAM figures are estimates, and the SRAM layout is not part of the

@@ -71,8 +71,8 @@ synthesized the patched copy in ``build/eco/src`` to 69,861 cells.
      - ``24420f3135e4b863f50b9e355fe85127``
 
 The GDS comparison fails on the frozen and ECO layouts, which differ by the
-change. ``make eqcheck-eco`` proved the ECO's final netlist equal to the
-patched RTL (``EQUIVALENT``, with ``scan_en`` held at 0).
+change. The equivalence checker (``tools/eco.mk``) proved the ECO's final
+netlist equal to the patched RTL, with ``scan_en`` held at 0.
 
 A patch that no longer applies
 ------------------------------

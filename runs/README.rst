@@ -138,3 +138,13 @@ instance count adds taps and the twelve SRAMs.
      - 0 judged markers
      - 83,399
      - 12,577
+   * - ``014-release-1.2``
+     - release from a shallow clone: sign-off of both configurations,
+       release run of the ECO's and hand-off views
+     - +18.0 (sign-off)
+     - 0
+     - +7.7 at FF (func), +5.8 at FF (shift)
+     - not run (incremental route)
+     - 0 judged markers
+     - 83,399
+     - 12,577

@@ -21,7 +21,7 @@ keep-out at the north-east corner, and the convolver lanes between them.
 |---|---|---|
 | 1.0 | `5d3bc43` | First release (run `010-release-1.0`) |
 | 1.1 | `013b131` | STATUS.PENDING clears at the edge of a section's first beat, as the specification describes, so a COMMIT in the next cycle is accepted. Delivered as a functional ECO on release 1.0's routed database: one flop removed, no cell added or moved, ten nets routed again and the flop's output net gone, LEF and pins unchanged (runs `011-eco-pending-clear` and `012-release-1.1`) |
-| 1.2 | not yet released | The layout and function of release 1.1, with the ECO in its own form: `rtl/`, `tb/` and the flow are release 1.0's, the RTL change and its bench runs are patches in `eco/`, and the ECO has its own sign-off configuration (runs `013-eco-form` and `014-release-1.2`) |
+| 1.2 | `f67b849` | The layout and function of release 1.1, with the ECO in its own form: `rtl/`, `tb/` and the flow are release 1.0's, the RTL change and its bench runs are patches in `eco/`, and the ECO has its own sign-off configuration (runs `013-eco-form` and `014-release-1.2`) |
 
 ## Arrangement
 
@@ -45,39 +45,41 @@ database. The changes for the chip are in the integration notes
 
 ## Status
 
-Release 1.1 is signed off. It is commit `013b131`: on a clean checkout of
-it, `make signoff` gave SIGNOFF PASS (29 checks passed, the others not
-applicable) and passed the project's checks on the final design,
-`signoff run signoff/saltpan_vrc.toml --release` gave SIGNOFF PASS, and
-`make handoff` wrote and read back every view (run `012-release-1.1`).
-Release 1.0 (commit `5d3bc43`) was signed off the same way in run
-`010-release-1.0`. This tree holds the same layout in the ECO's own form
-(run `013-eco-form`); its sign-off as release 1.2 is not yet recorded.
-Every figure below comes from run `012` unless another run is named.
+Release 1.2 is signed off. It is commit `f67b849`: from `git clone
+--depth 1` of it, `make signoff` gave SIGNOFF PASS on the ECO's
+configuration (29 checks passed, the others not applicable) and on the
+frozen design's (28 passed), and passed the project's checks on the
+delivered design; `signoff run signoff/saltpan_vrc_eco.toml --release` gave
+SIGNOFF PASS (30 passed, record 18 of 18); and `make handoff` wrote and
+read back every view, each equal to release 1.1's (run `014-release-1.2`).
+The frozen final DEF is release 1.0's byte for byte and the ECO's final DEF
+release 1.1's. Releases 1.1 (commit `013b131`, run `012-release-1.1`) and 1.0
+(commit `5d3bc43`, run `010-release-1.0`) were signed off the same way.
+Every figure below comes from run `014` unless another run is named.
 `signoff/pending` and `tb/pending` are empty.
 
 | Target (requirements) | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 20 ps uncertainty | met at 667 ps | +18.0 ps (func), +7,688 ps (shift); TT +122.8 ps, FF +169.1 ps | `012` |
-| Hold at SS and FF, 10 ps uncertainty | met | func +19.1 ps SS, +7.7 ps FF; shift +19.1 ps SS, +5.8 ps FF | `012` |
-| Voxel input delay, west edge | 300 ps | constrained from the mean clock arrival; setup, hold and port skew (11.6 ps) pass | `012` |
-| Pixel output delay, east edge | 267 ps | constrained as above; pass | `012` |
-| AHB and scan delays, south edge | 1.25 ns | in the SDC of both modes; pass | `012` |
+| Core clock, setup at SS with 5% OCV and 20 ps uncertainty | met at 667 ps | +18.0 ps (func), +7,688 ps (shift); TT +122.8 ps, FF +169.1 ps | `014` |
+| Hold at SS and FF, 10 ps uncertainty | met | func +19.1 ps SS, +7.7 ps FF; shift +19.1 ps SS, +5.8 ps FF | `014` |
+| Voxel input delay, west edge | 300 ps | constrained from the mean clock arrival; setup, hold and port skew (11.6 ps) pass | `014` |
+| Pixel output delay, east edge | 267 ps | constrained as above; pass | `014` |
+| AHB and scan delays, south edge | 1.25 ns | in the SDC of both modes; pass | `014` |
 | Outline | 1.5:1 at 64% starting use, fixed at RTL freeze | die 265.68 x 177.12 um (47,057 um2, the locked goal), core 259.2 x 172.8 um, 62.7% starting use | `007`, `009` |
-| Keep-out | square at the north-east corner, side a fifth of the outline height, no cells and no M1 to M7 routing | 35.424 um from the die corner; no cell, pin or M1 to M7 shape in it on the final DEF | `012`, `make check-floorplan-final` |
-| Signal layers | M1 to M7, M8 and M9 for power | no net above M7 | `012` |
-| Static IR drop, SRAMs at 3 mW | within 3% per rail | VDD 1.14%, VSS 1.09% (estimate) | `012` |
-| SLVT share | at most 35% of cells | 18.92% of 83,399 cells | `012`, `make check-vt` |
-| Latency | at most 23 cycles, the same at every level | exactly 23 at levels 0 to 3, RTL and final netlist | `012`, `make latency` |
-| Fanout of datapath registers | at most 24 sinks | 20 on the final design | `012`, `make check-fanout` |
-| Stage balance | arithmetic stages within 133 ps (a fifth of the period), routed | 109.4 ps on the sign-off SPEF at SS | `012`, `make check-stage-balance` |
-| Throughput | one level-0 slice per 1,024 cycles at four lanes | `FIGURE slice_cycles 1024`, ratio 1.0 | `012` |
-| Size | about 85,000 placed instances and 12 SRAMs | 83,399 cells, 12 SRAMs; the RTL synthesizes to 69,861 cells | `012` |
-| Bit-exact results | against the C model | twelve bench runs pass on the RTL and the netlists | `012` |
-| Scan | 16 balanced chains, shift at 100 MHz | 16 chains of 963 or 964 flops (15,414) shift on the final netlist | `012`, `make check-scan` |
-| DRC and LVS | no error beyond a stock block's | 0 judged DRC markers, LVS clean (SRAMs as LEF abstracts) | `012` |
-| Power | estimate | 101.5 mW on the workload at TT, 50.8 mW of it the SRAM models | `012` |
-| Mutants and coverage | sign-off bars | 29 of 30 and 19 of 20 caught; 100% of lines and branches | `012` |
+| Keep-out | square at the north-east corner, side a fifth of the outline height, no cells and no M1 to M7 routing | 35.424 um from the die corner; no cell, pin or M1 to M7 shape in it on the final DEF | `014`, `make check-floorplan-final` |
+| Signal layers | M1 to M7, M8 and M9 for power | no net above M7 | `014` |
+| Static IR drop, SRAMs at 3 mW | within 3% per rail | VDD 1.14%, VSS 1.09% (estimate) | `014` |
+| SLVT share | at most 35% of cells | 18.92% of 83,399 cells | `014`, `make check-vt` |
+| Latency | at most 23 cycles, the same at every level | exactly 23 at levels 0 to 3, RTL and final netlist | `014`, `make latency` |
+| Fanout of datapath registers | at most 24 sinks | 20 on the final design | `014`, `make check-fanout` |
+| Stage balance | arithmetic stages within 133 ps (a fifth of the period), routed | 109.4 ps on the sign-off SPEF at SS | `014`, `make check-stage-balance` |
+| Throughput | one level-0 slice per 1,024 cycles at four lanes | `FIGURE slice_cycles 1024`, ratio 1.0 | `014` |
+| Size | about 85,000 placed instances and 12 SRAMs | 83,399 cells, 12 SRAMs; the patched RTL synthesizes to 69,861 cells, the frozen RTL to 70,165 | `014` |
+| Bit-exact results | against the C model | twelve bench runs pass on both RTLs and both final netlists | `014` |
+| Scan | 16 balanced chains, shift at 100 MHz | 16 chains of 963 or 964 flops (15,414) shift on the final netlist | `014`, `make check-scan` |
+| DRC and LVS | no error beyond a stock block's | 0 judged DRC markers, LVS clean (SRAMs as LEF abstracts) | `014` |
+| Power | estimate | 101.5 mW on the workload at TT, 50.8 mW of it the SRAM models and their static estimate; leakage 1.81 mW, 1.55 of it the SRAMs (split in run `014`) | `014` |
+| Mutants and coverage | sign-off bars | 29 of 30 and 19 of 20 caught; 100% of lines and branches, on both configurations | `014` |
 
 Power and drop figures rest on the abstract SRAM models and are estimates.
 The kit has no SRAM layout, so the GDS carries the SRAMs' outlines and pins
@@ -120,7 +122,8 @@ to the patched RTL. Its time is given in [tools/README.rst](tools/README.rst).
 `make signoff` builds both layouts to GDS from a clean checkout, runs the
 whole `signoff` command with `--record` on the ECO's configuration and then
 on the frozen design's, which rewrites `runs/signoff.csv`, and runs the
-project's checks on the delivered design. It runs outside CI.
+project's checks on the delivered design. It runs outside CI and took 162
+minutes in run `014`.
 
 The hand-off views are built from the ECO's final database into
 `build/handoff/`, and nothing of them is committed:
