@@ -3,6 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 LAYOUT_EXE ?= /usr/local/bin/laypnr
+HANDOFF_TIMER_SETUP ?= $(CURDIR)/tools/model_timer.tcl
 LAYOUT_WORK ?= $(CURDIR)/build/saltpan_vrc
 LAYOUT_NETLIST ?= $(CURDIR)/build/synth/saltpan_vrc.v
 LAYOUT_SDC ?= $(CURDIR)/constraints/func.sdc
