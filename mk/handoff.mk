@@ -1,6 +1,7 @@
 # Hand-off views and per-stage reports
 
 HANDOFF_ODB ?= $(LAYOUT_RESULTS)/6_final.odb
+HANDOFF_DEF ?= $(LAYOUT_WORK)/final.def
 HANDOFF_FLOW_GDS ?= $(LAYOUT_WORK)/final.gds
 HANDOFF_SRAM_GDS ?= $(HANDOFF_DIR)/work/fakeram_256x128_abstract.gds
 HANDOFF_DIR ?= $(CURDIR)/build/handoff
@@ -56,10 +57,13 @@ $(HANDOFF_GDS): $(HANDOFF_FLOW_GDS) $(HANDOFF_SRAM_GDS) $(HANDOFF_SCRIPTS)/merge
 # The kit has a single set of extraction rules, and sign-off also uses one set
 # for ASAP7. Each corner's SPEF is therefore the same extraction, written once
 # under each corner's name, and the corners differ only in their cell views.
-$(HANDOFF_SPEFS) &: $(HANDOFF_ODB) $(HANDOFF_SCRIPTS)/write_parasitics.tcl
+# OpenROAD extracts from the final DEF with the platform's via resistances, as
+# sign-off does, so that the SPEF and the models rest on the wires sign-off timed.
+$(HANDOFF_SPEFS) &: $(HANDOFF_DEF) $(HANDOFF_SCRIPTS)/write_parasitics.tcl $(HANDOFF_SCRIPTS)/common.tcl
 	mkdir -p $(HANDOFF_WORK)
-	$(handoff_env) HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
-		$(LAYOUT_EXE) -exit $(HANDOFF_SCRIPTS)/write_parasitics.tcl $(call handoff_log,parasitics)
+	$(handoff_env) HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) \
+		HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+		openroad -no_splash -exit $(HANDOFF_SCRIPTS)/write_parasitics.tcl $(call handoff_log,parasitics)
 
 # Write the netlists with and without the fillers, decaps and taps
 $(HANDOFF_NETLIST) $(HANDOFF_PHYSICAL_NETLIST) &: $(HANDOFF_ODB) $(HANDOFF_SCRIPTS)/write_netlists.tcl
@@ -80,9 +84,11 @@ $(HANDOFF_WORK)/model.sdc: constraints/func.sdc
 	! grep -n 'set_driving_cell' $@
 
 # Write each corner's timing model in a session of its own
+# The timer's own settings for the models come from HANDOFF_TIMER_SETUP.
 $(HANDOFF_DIR)/saltpan_vrc_%.lib: $(HANDOFF_DIR)/saltpan_vrc_%.spef $(HANDOFF_WORK)/model.sdc $(HANDOFF_ODB) \
-		$(HANDOFF_SCRIPTS)/write_timing_model.tcl $(HANDOFF_SCRIPTS)/common.tcl
+		$(HANDOFF_SCRIPTS)/write_timing_model.tcl $(HANDOFF_SCRIPTS)/common.tcl $(HANDOFF_TIMER_SETUP)
 	$(handoff_env) HANDOFF_CORNER=$* HANDOFF_SPEF=$< HANDOFF_SDC=$(HANDOFF_WORK)/model.sdc HANDOFF_LIBERTY=$@ \
+		HANDOFF_TIMER_SETUP=$(HANDOFF_TIMER_SETUP) \
 		$(LAYOUT_EXE) -exit $(HANDOFF_SCRIPTS)/write_timing_model.tcl $(call handoff_log,model_$*)
 
 # Build and read back every view, and name each one that fails

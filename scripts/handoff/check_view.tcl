@@ -296,13 +296,20 @@ switch -- $view {
       if {$name eq "" || [string match Found* $name]} {
         continue
       }
+      # An input port that drives nothing has no wire either
       set pin [get_pins -quiet $name]
-      if {$pin eq ""} {
+      set port [expr {$pin eq "" ? [get_ports -quiet $name] : ""}]
+      if {$pin eq "" && $port eq ""} {
         fail "unparsed line of report_parasitic_annotation: $line"
       }
-      set net [get_nets -quiet -of_objects $pin]
-      if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + \
-          [llength [get_ports -quiet -of_objects $net]] == 0} {
+      if {$port ne ""} {
+        set net [get_nets -quiet $name]
+        set outside 0
+      } else {
+        set net [get_nets -quiet -of_objects $pin]
+        set outside [llength [get_ports -quiet -of_objects $net]]
+      }
+      if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + $outside == 0} {
         incr floating
       } else {
         lappend loaded $name

@@ -32,6 +32,11 @@ read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(HANDOFF_SPEF)
 
+# Apply the timer's own settings
+# They make the timer read each arc as its Liberty table gives it, as sign-off
+# does. The file is named by the make include of the layout tool.
+source $::env(HANDOFF_TIMER_SETUP)
+
 # Write the model
 set name saltpan_vrc_[string tolower $corner]
 write_timing_model -library_name $name -cell_name saltpan_vrc $::env(HANDOFF_LIBERTY)
