@@ -61,7 +61,7 @@ sections-wrap:
 # Power split of a whole sign-off run by component and threshold voltage
 POWER_RUN ?= build/signoff-release
 power-split:
-	python3 scripts/power_split.py $(POWER_RUN)
+	tclsh scripts/power_split.tcl $(POWER_RUN)
 
 # Checks on the placed design
 PLACED_STAGE := 3_place
