@@ -173,7 +173,7 @@ sections and the enables after reset. The test names are the bench runs of
      - The table gives the saving measured per group and the cost in the
        other units. The x copies stay on the free clock.
      - Runs ``015``, ``016`` and ``017`` (power by unit with
-       ``scripts/power_units.py``), and the sign-off goal on ``power_mw``
+       ``scripts/power_units.tcl``), and the sign-off goal on ``power_mw``
    * - 18
      - In four-state simulation of the netlist from unknown values, a tap
        copy's enable compares an index that is still unknown in the first

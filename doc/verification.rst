@@ -267,7 +267,7 @@ ones. It reads the views that ``make handoff`` wrote, so run that first.
      - A chain cut at one scan input, and one scan enable tied low
    * - Standard-cell power by unit and cell class, summing to the run's
        figures
-     - ``scripts/power_units.py``
+     - ``scripts/power_units.tcl``
      - A power table with one line removed, one value raised by 10 nW, a
        netlist short of one cell, and a report without ``clock_power_mw``
 

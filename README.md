@@ -134,7 +134,7 @@ The hand-off views are built from the final database into
 `make checks-selftest` shows each project check failing on a faulty input.
 It reads the placed DEF and netlist, which `make placed-checks` writes, and
 the hand-off views. On release 2.0's build it passed (run `018`).
-`make power-split POWER_RUN=DIR` and `python3 scripts/power_units.py DIR
+`make power-split POWER_RUN=DIR` and `tclsh scripts/power_units.tcl DIR
 NETLIST` split a sign-off run's power by component, threshold voltage, unit
 and cell class. Other targets are described in
 [tools/README.rst](tools/README.rst) and `mk/checks.mk`.
