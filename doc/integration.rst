@@ -535,7 +535,7 @@ and the block was laid out afresh by the flow in the frozen outline.
        Generate test patterns from the 2.0 netlist
 
 The Liberty models changed in these ways, for a 20 ps input edge at SS
-(``scripts/compare_liberty.py``, run ``018-release-2.0``):
+(``scripts/compare_liberty.tcl``, run ``018-release-2.0``):
 
 - Outputs. Release 1.2 drove 130 of its 133 output pins from the smallest
   delay cell, which hold repair had put there, and release 2.0 drives 132
