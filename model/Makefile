@@ -27,11 +27,12 @@ test: $(BUILD)/test_model
 	$(BUILD)/test_model
 
 # Regenerate and compare, so a model change that moves any vector fails here
+# The path lists in tests/cases/timers are not vectors.
 cases: $(BUILD)/gen_cases
 	rm -rf $(BUILD)/cases
 	$(BUILD)/gen_cases $(BUILD)/cases
 	@echo "cases: comparing $(BUILD)/cases with $(CASES)"
-	@if diff -r -q -x README.rst $(BUILD)/cases $(CASES); then \
+	@if diff -r -q -x README.rst -x timers $(BUILD)/cases $(CASES); then \
 		echo "cases: every file matches tests/cases"; \
 	else \
 		echo "cases: FAIL, the files above differ from tests/cases"; \
@@ -40,7 +41,7 @@ cases: $(BUILD)/gen_cases
 
 update-cases: $(BUILD)/gen_cases
 	mkdir -p $(CASES)
-	find $(CASES) -mindepth 1 -maxdepth 1 -type d -exec rm -rf {} +
+	find $(CASES) -mindepth 1 -maxdepth 1 -type d ! -name timers -exec rm -rf {} +
 	$(BUILD)/gen_cases $(CASES)
 
 clean:
