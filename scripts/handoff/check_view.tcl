@@ -249,6 +249,20 @@ switch -- $view {
         fail "no $role arc"
       }
     }
+
+    # Require a minimum period on each clock
+    # A model without the arc would pass every period check of the chip-level flow.
+    set periods {}
+    foreach arc_set [$cell timing_arc_sets] {
+      if {[$arc_set role] eq "period"} {
+        dict set periods [get_name [$arc_set from]] 1
+      }
+    }
+    foreach clock {clk hclk} {
+      if {![dict exists $periods $clock]} {
+        fail "no minimum_period arc for $clock"
+      }
+    }
   }
 
   netlist {
