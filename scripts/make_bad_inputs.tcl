@@ -17,6 +17,25 @@ proc write_text {path text} {
   close $handle
 }
 
+# Find the brace that closes the Liberty group opened at an index
+proc group_end {text start} {
+  set depth 0
+  set length [string length $text]
+  for {set index $start} {$index < $length} {incr index} {
+    switch -- [string index $text $index] {
+      "\{" {
+        incr depth
+      }
+      "\}" {
+        if {[incr depth -1] == 0} {
+          return $index
+        }
+      }
+    }
+  }
+  error "the group at character $start is not closed"
+}
+
 # Read the placed design for the layout faults
 proc read_design {} {
   set platform $::env(FLOW_HOME)/platforms/asap7
@@ -126,6 +145,51 @@ switch -- $kind {
     set text [read_text $::env(BAD_VIEW)]
     write_text $output [string range $text 0 [expr {[string length $text] / 2}]]
     puts "Bad input: the model cut off after [expr {[string length $text] / 2}] characters"
+  }
+  handoff_model_arc {
+    # Add 40 ps to every value of the setup arc of ahb_hsel
+    set text [read_text $::env(BAD_VIEW)]
+    set pin [string first {pin("ahb_hsel")} $text]
+    if {$pin < 0} {
+      puts "Bad input: no pin ahb_hsel in $::env(BAD_VIEW)"
+      exit 1
+    }
+    set pin_first [string first "\{" $text $pin]
+    set pin_last [group_end $text $pin_first]
+    set group [string range $text $pin_first $pin_last]
+    set number {([",])(-?[0-9]+(?:\.[0-9]+)?)(?=[,"])}
+    set changed 0
+    set at 0
+    while {[set at [string first "timing()" $group $at]] >= 0} {
+      set first [string first "\{" $group $at]
+      set last [group_end $group $first]
+      set arc [string range $group $first $last]
+      if {[string match "*timing_type : setup_rising;*" $arc]} {
+        incr changed [regexp -all $number $arc]
+        set arc [subst -nobackslashes -novariables [regsub -all $number $arc {\1[format %.2f [expr {\2 + 40.0}]]}]]
+        set group [string replace $group $first $last $arc]
+      }
+      set at [expr {$first + [string length $arc]}]
+    }
+    if {$changed == 0} {
+      puts "Bad input: ahb_hsel has no setup arc"
+      exit 1
+    }
+    puts "Bad input: 40 ps added to $changed values of the setup arc of ahb_hsel"
+    write_text $output [string replace $text $pin_first $pin_last $group]
+  }
+  handoff_no_period {
+    # Drop every minimum_period arc from a timing model
+    set text [read_text $::env(BAD_VIEW)]
+    set dropped 0
+    while {[set at [string first "timing_type : minimum_period;" $text]] >= 0} {
+      set start [string last "timing()" $text $at]
+      set start [expr {[string last \n $text $start] + 1}]
+      set text [string replace $text $start [expr {[group_end $text [string first "\{" $text $start]] + 1}]]
+      incr dropped
+    }
+    puts "Bad input: $dropped minimum_period arcs dropped"
+    write_text $output $text
   }
   handoff_netlist {
     # Drop the first cell instance from the netlist
