@@ -70,12 +70,17 @@ checks-selftest:
 	$(call bad_input,handoff_netlist,short.v) BAD_VIEW=$(HANDOFF_NETLIST) tclsh scripts/make_bad_inputs.tcl
 	$(call bad_input,handoff_spef,renamed.spef) BAD_VIEW=$(HANDOFF_DIR)/saltpan_vrc_SS.spef tclsh scripts/make_bad_inputs.tcl
 	$(call bad_input,handoff_sdc,unmatched.sdc) BAD_VIEW=$(HANDOFF_DIR)/func.sdc tclsh scripts/make_bad_inputs.tcl
+	$(call bad_input,handoff_model_arc,model_arc_SS.lib) BAD_VIEW=$(HANDOFF_DIR)/saltpan_vrc_SS.lib tclsh scripts/make_bad_inputs.tcl
+	$(call bad_input,handoff_no_period,no_period_SS.lib) BAD_VIEW=$(HANDOFF_DIR)/saltpan_vrc_SS.lib tclsh scripts/make_bad_inputs.tcl
+	mkdir -p $(BAD_DIR)/model
+	cp $(HANDOFF_MODEL_WORK)/reference_SS.txt $(BAD_DIR)/model/
+	$(call check_model,model,SS,$(BAD_DIR)/model_arc_SS.lib,$(BAD_DIR)/model) > $(BAD_DIR)/model_session.log 2>&1
 	rm -f $(BAD_DIR)/missing.gds
 	@failed=""; \
 	expect_fail() { name=$$1; reason=$$2; shift 2; \
 		if "$$@" > $(BAD_DIR)/$$name.log 2>&1; then \
 			echo "selftest: $$name passed a faulty input"; failed="$$failed $$name"; \
-		elif ! grep -qE "$$reason" $(BAD_DIR)/$$name.log || ! grep -qE '^(SCAN )?FAIL' $(BAD_DIR)/$$name.log; then \
+		elif ! grep -qE "$$reason" $(BAD_DIR)/$$name.log || ! grep -qE '^(SCAN |MODEL CHECK )?FAIL' $(BAD_DIR)/$$name.log; then \
 			echo "selftest: $$name stopped without the expected reason, see $(BAD_DIR)/$$name.log"; failed="$$failed $$name"; \
 		else \
 			echo "selftest: $$name failed as expected: $$(grep -m1 -E "$$reason" $(BAD_DIR)/$$name.log)"; \
@@ -102,6 +107,10 @@ checks-selftest:
 		env $(call check_view,spef,$(BAD_DIR)/renamed.spef); \
 	expect_fail handoff_sdc 'sdc: [1-9][0-9]* objects not found' \
 		env $(call check_view,sdc,$(BAD_DIR)/unmatched.sdc); \
+	expect_fail handoff_model_arc 'MODEL CHECK FAIL: .* at ahb_hsel setup' \
+		env $(call check_model,compare,SS,$(BAD_DIR)/model_arc_SS.lib,$(BAD_DIR)/model); \
+	expect_fail handoff_no_period 'liberty: no minimum_period arc for (clk|hclk)' \
+		env $(call check_view,liberty,$(BAD_DIR)/no_period_SS.lib); \
 	expect_fail handoff_missing 'gds: .* is missing' \
 		env $(call check_gds,$(BAD_DIR)/missing.gds); \
 	if [ -n "$$failed" ]; then echo "checks-selftest: FAIL:$$failed"; exit 1; fi; \

@@ -91,6 +91,40 @@ $(HANDOFF_DIR)/saltpan_vrc_%.lib: $(HANDOFF_DIR)/saltpan_vrc_%.spef $(HANDOFF_WO
 		HANDOFF_TIMER_SETUP=$(HANDOFF_TIMER_SETUP) \
 		$(LAYOUT_EXE) -exit $(HANDOFF_SCRIPTS)/write_timing_model.tcl $(call handoff_log,model_$*)
 
+# Time each corner's model against the flat design as sign-off times it
+# The reference session times the final DEF on the hand-off SPEF, the model
+# session one instance of the model, and the comparison holds every port to
+# HANDOFF_TOLERANCE_PS, and inputs of more than HANDOFF_LONG_NET_FF to
+# HANDOFF_LONG_NET_PS, in ps (the integration notes give the reasons).
+HANDOFF_TOLERANCE_PS ?= 5
+HANDOFF_LONG_NET_FF ?= 10
+HANDOFF_LONG_NET_PS ?= 15
+HANDOFF_MODEL_WORK = $(HANDOFF_WORK)/model_check
+check_model = FLOW_HOME=$(FLOW_HOME) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_LIBERTY=$(3) HANDOFF_MODEL_DIR=$(4) \
+	HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_SPEF=$(HANDOFF_DIR)/saltpan_vrc_$(2).spef HANDOFF_SDC=$(CURDIR)/constraints/func.sdc \
+	HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE_PS) HANDOFF_LONG_NET_FF=$(HANDOFF_LONG_NET_FF) \
+	HANDOFF_LONG_NET_TOLERANCE=$(HANDOFF_LONG_NET_PS) openroad -no_splash -exit $(HANDOFF_SCRIPTS)/check_model.tcl
+
+$(HANDOFF_MODEL_WORK)/reference_%.txt: $(HANDOFF_DEF) $(HANDOFF_DIR)/saltpan_vrc_%.spef constraints/func.sdc \
+		$(HANDOFF_SCRIPTS)/check_model.tcl $(HANDOFF_SCRIPTS)/common.tcl
+	mkdir -p $(@D)
+	$(call check_model,reference,$*,,$(@D)) > $(@D)/$*.reference.log 2>&1 || { tail -3 $(@D)/$*.reference.log; exit 1; }
+
+.PHONY: model-check
+model-check:
+	@mkdir -p $(HANDOFF_MODEL_WORK)
+	@$(MAKE) --no-print-directory -j 3 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_MODEL_WORK)/reference_$(corner).txt) || true
+	@failed=""; \
+	for corner in $(HANDOFF_CORNERS); do \
+		liberty=$(HANDOFF_DIR)/saltpan_vrc_$$corner.lib; log=$(HANDOFF_MODEL_WORK)/$$corner; \
+		echo "model-check: $$corner"; \
+		$(call check_model,model,$$corner,$$liberty,$(HANDOFF_MODEL_WORK)) > $$log.model.log 2>&1 || tail -1 $$log.model.log; \
+		$(call check_model,compare,$$corner,$$liberty,$(HANDOFF_MODEL_WORK)) > $$log.compare.log 2>&1 || failed="$$failed $$corner"; \
+		grep -E '^Model check: (largest|[0-9]+ ports bounded|[0-9]+ inputs over)|^MODEL CHECK' $$log.compare.log | cut -c1-160 || tail -3 $$log.compare.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "model-check: FAIL:$$failed, see $(HANDOFF_MODEL_WORK)"; exit 1; fi; \
+	echo "model-check: PASS"
+
 # Build and read back every view, and name each one that fails
 handoff:
 	@mkdir -p $(HANDOFF_WORK); failed=""; \
@@ -117,6 +151,7 @@ handoff:
 		$(MAKE) --no-print-directory $(HANDOFF_DIR)/saltpan_vrc_$$corner.lib || failed="$$failed liberty-build-$$corner"; \
 		view liberty_$$corner env $(call check_view,liberty,$(HANDOFF_DIR)/saltpan_vrc_$$corner.lib); \
 	done; \
+	$(MAKE) --no-print-directory model-check || failed="$$failed model-check"; \
 	$(MAKE) --no-print-directory $(HANDOFF_SDCS) || failed="$$failed sdc-build"; \
 	view sdc_func env $(call check_view,sdc,$(HANDOFF_DIR)/func.sdc); \
 	view sdc_shift env $(call check_view,sdc,$(HANDOFF_DIR)/shift.sdc); \

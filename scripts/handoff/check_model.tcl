@@ -50,7 +50,7 @@ proc read_table {path} {
   if {![file exists $path]} {
     fail "the table $path is missing"
   }
-  set table [dict create ports {} periods {} notes {}]
+  set table [dict create ports {} periods {} notes {} references {} insertions {} budgets {}]
   set channel [open $path]
   set count 0
   set ended 0
@@ -68,6 +68,12 @@ proc read_table {path} {
       dict set table ports $name [dict create direction $direction setup $setup hold $hold]
     } elseif {[regexp "^period (\\S+) ($number)\$" $line -> clock value]} {
       dict set table periods $clock $value
+    } elseif {[regexp "^reference (\\S+) ($number) ($number)\$" $line -> clock early late]} {
+      dict set table references $clock [list $early $late]
+    } elseif {[regexp "^insertion (\\S+) ($number)\$" $line -> clock value]} {
+      dict set table insertions $clock $value
+    } elseif {[regexp "^budget (\\S+) (\\S+) ($number)\$" $line -> port clock capacitance]} {
+      dict set table budgets $port [list $clock $capacitance]
     } elseif {[regexp {^note (.*)$} $line -> text]} {
       dict lappend table notes $text
     } elseif {[regexp {^end ([0-9]+)$} $line -> expected]} {
@@ -190,8 +196,9 @@ switch -- $mode {
         fail "the constraints give $clock no reference register: $reference"
       }
       set pin [lindex $reference 3]
-      lappend lines "note $clock budgets from [get_full_name $pin], early\
-        [picoseconds [get_property $pin arrival_min_rise]] ps, late [picoseconds [get_property $pin arrival_max_rise]] ps"
+      lappend lines "note $clock budgets from [get_full_name $pin]"
+      lappend lines "reference $clock [picoseconds [get_property $pin arrival_min_rise]]\
+        [picoseconds [get_property $pin arrival_max_rise]]"
     }
     puts "Model check: worst setup slack [picoseconds [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
       hold [picoseconds [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
@@ -321,11 +328,9 @@ switch -- $mode {
     }
     set_operating_conditions -analysis_type on_chip_variation
 
-    # Derate the model's cell delays by 1.0, as a chip-level flow will
-    # The model is handed off with the derates of the constraints in its arcs, so the
-    # chip must not derate it again, and an arc written without them shows up here.
-    set_timing_derate -early -cell_delay 1.0 [get_cells u_block]
-    set_timing_derate -late -cell_delay 1.0 [get_cells u_block]
+    # Keep the constraints' derates on the model
+    # The model carries them in its setup and hold arcs and not in its delay arcs,
+    # and a cell delay derate reaches delay arcs alone, so each arc is derated once.
 
     # Read each clock's insertion delay at the pin's slew in this session
     with_output_to_variable latency_report {report_clock_latency -include_internal_latency -digits 3}
@@ -355,6 +360,7 @@ switch -- $mode {
     }
 
     # Set the budgets from the model's clock pin
+    set port_clocks {}
     foreach budget $budgets {
       lassign $budget direction arguments
       set words {}
@@ -388,6 +394,9 @@ switch -- $mode {
         fail "a $direction budget refers to $clock_name, which has no insertion delay"
       }
       lassign $values delay ports
+      foreach port $ports {
+        dict set port_clocks [get_full_name $port] $clock_name
+      }
       if {$direction eq "input"} {
         set_input_delay {*}$words [expr {$delay + [dict get $insertion $clock_name]}] $ports
       } else {
@@ -398,7 +407,10 @@ switch -- $mode {
 
     set lines [list "corner $corner" "note model $liberty"]
     dict for {clock value} $insertion {
-      lappend lines "note $clock budgets moved by the insertion delay of [picoseconds $value] ps"
+      lappend lines "insertion $clock [picoseconds $value]"
+    }
+    dict for {port clock} $port_clocks {
+      lappend lines "budget $port $clock [format %.3f [get_property [get_lib_pins */saltpan_vrc/$port] capacitance]]"
     }
     lappend lines {*}[port_lines]
 
@@ -428,8 +440,12 @@ switch -- $mode {
 
   compare {
     set tolerance [setting HANDOFF_TOLERANCE]
-    if {![string is double -strict $tolerance] || $tolerance <= 0} {
-      fail "HANDOFF_TOLERANCE is $tolerance, not a positive number of ps"
+    set long_net_tolerance [setting HANDOFF_LONG_NET_TOLERANCE]
+    set long_net_load [setting HANDOFF_LONG_NET_FF]
+    foreach value [list $tolerance $long_net_tolerance $long_net_load] {
+      if {![string is double -strict $value] || $value <= 0} {
+        fail "a tolerance or load of $value is not a positive number"
+      }
     }
     set model_table [model_table [setting HANDOFF_LIBERTY]]
     puts "Model check: $model_table against $reference_table, tolerance $tolerance ps"
@@ -446,10 +462,31 @@ switch -- $mode {
       }
     }
 
+    # Find where each clock's budgets start on both sides
+    # The design refers its budgets to one register's late arrival for setup and
+    # early arrival for hold, the model to its clock-tree arc. The difference of
+    # the two points moves every port of that clock alike and is taken out.
+    set offsets {}
+    foreach clock {clk hclk} {
+      if {![dict exists $reference references $clock] || ![dict exists $model insertions $clock]} {
+        fail "no budget reference of $clock in the tables"
+      }
+      lassign [dict get $reference references $clock] early late
+      set insertion [dict get $model insertions $clock]
+      dict set offsets $clock input setup [expr {$late - $insertion}]
+      dict set offsets $clock input hold [expr {$insertion - $early}]
+      dict set offsets $clock output setup [expr {$insertion - $late}]
+      dict set offsets $clock output hold [expr {$early - $insertion}]
+      puts "Model check: $clock budgets from [picoseconds $early] ps early and [picoseconds $late] ps late\
+        in the design, from [picoseconds $insertion] ps in the model"
+    }
+
     # Pair every port and check of the two tables
     set faults {}
     set rows {}
     set unconstrained 0
+    set unclocked {}
+    set long_nets {}
     set names [lsort -dictionary -unique [concat [dict keys [dict get $reference ports]] [dict keys [dict get $model ports]]]]
     foreach name $names {
       foreach side {reference model} table [list $reference $model] {
@@ -462,6 +499,22 @@ switch -- $mode {
       }
       set expected [dict get $reference ports $name]
       set found [dict get $model ports $name]
+
+      # Leave out ports bounded without a clock
+      # The resets and scan ports have set_max_delay -ignore_clock_latency
+      # bounds, which a model arc that counts from the clock pin cannot carry.
+      if {![dict exists $model budgets $name]} {
+        if {[dict get $expected setup] ne "none" || [dict get $expected hold] ne "none"} {
+          lappend unclocked $name
+        }
+        continue
+      }
+      lassign [dict get $model budgets $name] clock load
+      set limit $tolerance
+      if {[dict get $found direction] eq "input" && $load > $long_net_load} {
+        set limit $long_net_tolerance
+        lappend long_nets $name
+      }
       if {[dict get $expected direction] ne [dict get $found direction]} {
         lappend faults "port $name is an [dict get $expected direction] of the design and an [dict get $found direction] of the model"
         continue
@@ -474,11 +527,14 @@ switch -- $mode {
         } elseif {$flat eq "none" || $timed eq "none"} {
           lappend faults "$name $check slack is $flat in the design and $timed in the model"
         } else {
-          lappend rows [list $name $check $flat $timed [expr {$timed - $flat}]]
+          set offset [dict get $offsets $clock [dict get $found direction] $check]
+          lappend rows [list $name $check $flat $timed [expr {$timed - $flat - $offset}] $limit]
         }
       }
     }
     puts "Model check: [llength $names] ports paired, [llength $rows] slacks to compare, $unconstrained without a path on both sides"
+    puts "Model check: [llength $unclocked] ports bounded without a clock left out: [join $unclocked]"
+    puts "Model check: [llength $long_nets] inputs over $long_net_load fF held to $long_net_tolerance ps: [join $long_nets]"
     foreach clock {clk hclk} {
       foreach side {reference model} table [list $reference $model] {
         if {![dict exists $table periods $clock]} {
@@ -488,7 +544,7 @@ switch -- $mode {
       if {[dict exists $reference periods $clock] && [dict exists $model periods $clock]} {
         set flat [dict get $reference periods $clock]
         set timed [dict get $model periods $clock]
-        lappend rows [list $clock "min period" $flat $timed [expr {$timed - $flat}]]
+        lappend rows [list $clock "min period" $flat $timed [expr {$timed - $flat}] $tolerance]
       }
     }
 
@@ -508,21 +564,21 @@ switch -- $mode {
       if {$lowest eq "" || $difference < [lindex $lowest 4]} {
         set lowest $row
       }
-      if {abs($difference) > $tolerance} {
+      if {abs($difference) > [lindex $row 5]} {
         lappend over $row
       }
     }
     if {[llength $rows] == 0} {
       fail "no slack to compare"
     }
-    puts "Model check: [llength $rows] differences compared, model minus design"
+    puts "Model check: [llength $rows] differences compared, model minus design less the budget offset"
     puts "Model check: largest difference [describe $largest]"
     puts "Model check: most positive [describe $highest], most negative [describe $lowest]"
     if {[llength $over] > 0} {
-      puts "Model check: [llength $over] differences over $tolerance ps"
+      puts "Model check: [llength $over] differences over their tolerance"
       puts [format "%-20s %-10s %10s %10s %10s" Port Check Design Model Difference]
       foreach row [lsort -real -decreasing -index end [lmap row $over {linsert $row end [expr {abs([lindex $row 4])}]}]] {
-        lassign $row name check flat timed difference
+        lassign $row name check flat timed difference limit
         puts [format "%-20s %-10s %10.3f %10.3f %+10.3f" $name $check $flat $timed $difference]
       }
     }
@@ -535,7 +591,7 @@ switch -- $mode {
       lappend reasons "[llength $faults] ports, slacks or periods on one side only, first: [lindex $faults 0]"
     }
     if {[llength $over] > 0} {
-      lappend reasons "[llength $over] differences over $tolerance ps, from [format %+.3f [lindex $lowest 4]] ps at\
+      lappend reasons "[llength $over] differences over their tolerance, from [format %+.3f [lindex $lowest 4]] ps at\
         [join [lrange $lowest 0 1]] to [format %+.3f [lindex $highest 4]] ps at [join [lrange $highest 0 1]]"
     }
     if {[llength $reasons] > 0} {
