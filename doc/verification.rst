@@ -251,8 +251,12 @@ ones. It reads the views that ``make handoff`` wrote, so run that first.
    * - Hand-off views read back
      - ``make handoff``
      - An abstract with an obstruction in the keep-out, a cut-off Liberty
-       model, a netlist short of one cell, a SPEF net and an SDC port that
-       do not exist, and a missing GDS
+       model, a model without minimum period arcs, a netlist short of one
+       cell, a SPEF net and an SDC port that do not exist, and a missing
+       GDS
+   * - Each corner's timing model against the flat design, port by port
+     - ``make model-check`` (in ``make handoff``)
+     - A model whose ``ahb_hsel`` setup arc is 40 ps larger
    * - Datapath register fanout of at most 24
      - ``make check-fanout``
      - 30 extra loads on one register
@@ -270,6 +274,12 @@ ones. It reads the views that ``make handoff`` wrote, so run that first.
      - ``scripts/power_units.tcl``
      - A power table with one line removed, one value raised by 10 nW, a
        netlist short of one cell, and a report without ``clock_power_mw``
+   * - Timing models compared arc by arc
+     - ``scripts/compare_liberty.tcl``
+     - A cut-off model and a table with one row removed
+   * - Two GDS files equal apart from their dates
+     - ``scripts/compare_gds.tcl``
+     - A GDS cut inside a record, and one with a coordinate moved
 
 Mutants
 -------

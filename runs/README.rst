@@ -189,3 +189,14 @@ instance count adds taps and the twelve SRAMs.
      - 0 judged markers
      - 77,441
      - 12,095
+   * - ``019-timer-agreement``
+     - release 2.0's routed database, no new layout: its diagnosed path and
+       ten worst SS paths timed arc by arc in both timers, and the
+       hand-off SPEF and models written again
+     - +22.4 (sign-off's timer); +22.3 (router's, joint inputs off)
+     - 0
+     - not timed
+     - not reported
+     - not routed again
+     - 77,441
+     - 12,095
