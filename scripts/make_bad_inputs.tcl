@@ -199,9 +199,12 @@ switch -- $kind {
     write_text $output [string replace $text {*}$range]
   }
   handoff_spef {
-    # Rename the first net of the SPEF's name map to one the netlist lacks
+    # Rename the first name of the SPEF's name map to one the netlist lacks
     set text [read_text $::env(BAD_VIEW)]
-    regexp -indices {\*NAME_MAP\s+\*1 (\S+)} $text -> range
+    if {![regexp -indices {\*NAME_MAP\s+\*[0-9]+ (\S+)} $text -> range]} {
+      puts "Bad input: no name map in $::env(BAD_VIEW)"
+      exit 1
+    }
     puts "Bad input: net [string range $text {*}$range] renamed no_such_net"
     write_text $output [string replace $text {*}$range no_such_net]
   }
