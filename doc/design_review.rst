@@ -11,8 +11,10 @@ gating plan of release 2.0 (the specification's section on clock gating
 for power), given the requirements and the plan only, with the cases of a
 table write in a section's first-beat cycle, a refused table write during
 a section, scan shift, a core reset in mid-section, a level change between
-sections and the enables after reset. The test names are the bench runs of
-``design.json`` and the project checks under ``tests/``.
+sections and the enables after reset. Rows 22 to 26 came from a review of
+release 2.1's plan against the requirements and release 2.0's project. The
+test names are the bench runs of ``design.json`` and the project checks
+under ``tests/``.
 
 .. list-table::
    :header-rows: 1
@@ -220,3 +222,52 @@ sections and the enables after reset. The test names are the bench runs of
        and a COMMIT with a set pending change nothing, as in release 1.2.
      - Bench run ``ahb`` (refused table write during a section, table
        write in the cycles around a first beat), lockstep check
+   * - 22
+     - The hand-off GDS is merged again by another tool. It writes the
+       records in another order, so the comparison with release 2.0's GDS
+       fails on an unchanged layout.
+     - Wrong verdict
+     - The GDS merge and the GDS checks stay in KLayout, the tool that
+       wrote release 2.0's GDS (``scripts/handoff/README.rst``). Only the
+       comparison, which reads records, is written again in Tcl.
+     - ``scripts/compare_gds.tcl`` on release 2.0's and release 2.1's GDS
+       (run ``020``)
+   * - 23
+     - A fault of one timer is listed as a ``tool:`` row, but no sign-off
+       check fails under it. The row must then go, and the fault is no
+       longer tracked.
+     - Lost open item
+     - A fault of sign-off's timer would hang on a project check of its
+       own (setup at SS in the other timer on sign-off's extraction). The
+       diagnosis found the router's timer at fault instead, in a setting
+       that the model script now turns off, so no row was needed.
+     - Run ``019``
+   * - 24
+     - The proof of the tap copies starts from zero. Zero copies then agree
+       with zero tables and hide the case that the out-of-section term of
+       the copy enable exists for. A proof that writes a table while
+       ``running`` is 1 tests a case that the register file never issues.
+     - Unsound proof
+     - The tables and the index pipeline start free and equal in both
+       designs, the copies and their enables free and independent, and
+       table writes fall only in cycles with ``running`` low.
+     - ``make copy-proof`` with its four faulty copies
+   * - 25
+     - The model's arcs are compared with sign-off's slacks directly. They
+       differ in reference point, driver and derate, so the comparison
+       shows differences that are not faults and can hide ones that are.
+     - Wrong comparison
+     - Each model is timed as one instance under ``func.sdc``, with the
+       same driving cell, loads, derates and uncertainty and the port
+       budgets referred to its clock pin through its own clock-tree arcs,
+       and the port slacks are compared with sign-off's timer.
+     - ``scripts/handoff/check_model.tcl`` in ``make handoff`` at every
+       corner, and its bad-input case
+   * - 26
+     - Another model writer may write no minimum period. A check of an
+       absent arc cannot fail.
+     - Check that cannot fail
+     - The model read-back fails when the minimum period arc of ``clk`` or
+       ``hclk`` is missing.
+     - ``scripts/handoff/check_view.tcl`` in ``make handoff``, and its
+       bad-input case

@@ -325,13 +325,40 @@ Timing models and constraints
 ``make handoff`` writes the block's views from the routed database: the GDS,
 the LEF abstract with the keep-out cut out of its obstructions, the netlists
 with and without physical cells, a SPEF and a Liberty timing model for each
-of SS, TT and FF, and the constraints of both modes as signed off. Each
-model is written from the extracted parasitics, with one corner's libraries
-in a session of its own, because with several corners loaded the fast model
+of SS, TT and FF, and the constraints of both modes as signed off. The
+SPEF is OpenROAD's extraction of the final DEF with the kit's rules and the
+platform's via resistances, which is the extraction that sign-off timed:
+apart from its header, the file is byte for byte sign-off's. ASAP7 has one
+set of extraction rules, so the three SPEF files hold the same extraction
+and the corners differ in their cell views.
+
+Each model is written from that SPEF, with one corner's libraries in a
+session of its own, because with several corners loaded the fast model
 took the slow clock-to-output. The models are written from the functional
 constraints less their ``set_driving_cell`` lines, so that no arc counts an
-outside driver. ASAP7 has one set of extraction rules, so the three SPEF
-files hold the same extraction and the corners differ in their cell views.
+outside driver, and with the timer reading each arc as its Liberty table
+gives it, as sign-off's timer does. The functional constraints' 5% OCV
+derates are in the models' setup and hold arcs, and not in their
+clock-to-output and clock-tree arcs. Apply your own cell delay derates to
+the block's instance as usual: they reach its delay arcs alone, so every
+arc is derated once.
+
+``make handoff`` times each model as one instance under ``func.sdc``, with
+the same driving cell, loads, derates and uncertainty, and compares every
+port's setup and hold slack and each clock's minimum period with the flat
+design timed as sign-off times it (``scripts/handoff/check_model.tcl``).
+The port budgets are referred to the model's clock pin through its own
+clock-tree arc. Sign-off refers them to the register nearest the mean
+arrival, at its late arrival for setup and its early arrival for hold, so
+the two references differ by a fixed amount for each clock, which the
+comparison takes out and prints (at SS 17.6 ps for setup and 26.1 ps for
+hold on ``clk``). Every port must then agree within 5 ps, except inputs with
+more than 10 fF of pin capacitance, which must agree within 15 ps: the
+``vox_data`` inputs have long nets to their input buffers, which the model
+gives as one lumped capacitance, and the outside driver is slower into it.
+The resets and scan ports are bounded without a clock, which a model arc
+from the clock pin cannot carry, so they are listed and not compared. Keep
+their bounds of the functional constraints at chip level.
 
 The port budgets of the functional mode count from the mean arrival of the
 clock at the block's registers, not from the clock pin:
@@ -559,6 +586,54 @@ The Liberty models changed in these ways, for a 20 ps input edge at SS
   and ``scan_out[14]`` changed the same way, so those arcs relate to the
   other clock.
 
+Changes in release 2.1
+----------------------
+
+Release 2.1 hands off release 2.0's layout with new parasitics and timing
+models. The RTL, constraints and flow are unchanged, and the final DEF,
+GDS, LEF, netlists and SDC files are release 2.0's (run ``020-release-2.1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 2.1 against 2.0
+   * - GDS, DEF, LEF, netlists, constraints
+     - Unchanged
+   * - SPEF
+     - Sign-off's extraction (OpenROAD with the platform's via
+       resistances) in place of the layout tool's, which timed the worst
+       SS paths 2.2 to 5.7 ps slower (run ``019-timer-agreement``)
+   * - Liberty models
+     - Written from that SPEF with the timer reading each arc as its
+       Liberty table gives it. Same pins and arcs, arcs moved as below
+   * - Model check
+     - New: ``make handoff`` times each model against the flat design at
+       every corner (see Timing models and constraints)
+
+The models changed in these ways, for a 20 ps input edge
+(``scripts/compare_liberty.tcl`` on release 2.0's and 2.1's models):
+
+- Minimum period. ``clk`` fell from 672.0 to 644.7 ps at SS (546.1 to
+  543.2 ps at TT, 492.4 to 490.3 ps at FF), and ``hclk`` from 510.2 to
+  497.3 ps at SS. The old SS value was above the 667 ps period because the
+  layout tool's timer added a delay for gate inputs switching together that
+  no Liberty table holds, 36.6 ps on the path from
+  ``u_pos_weight_gen.x_line[2][0]`` to ``x_current[2][30]``. The new values
+  are within 1 ps of 667 ps less sign-off's worst setup slack at each
+  corner.
+- Setup arcs. On ``clk`` the median moved by -0.5 to +0.1 ps, and single
+  ``vox_data`` pins by up to +14.9 ps. On ``hclk`` the median fell by
+  about 3 ps at SS (2 ps at TT and FF), and single pins by up to 14.9 ps,
+  where the joint-input delay had lengthened their paths.
+- Hold arcs. Medians moved by -0.2 to +2.1 ps, single pins by up to
+  12.8 ps.
+- Clock-tree and clock-to-output arcs. On sign-off's extraction the clock
+  tree is 1.3 to 3.7 ps slower at SS, and the clock-to-output arcs follow
+  it (median +1.7 ps, -3.4 to +4.4 ps).
+- Pin capacitances. 288 pins changed with the port nets' wires, by at
+  most 3.7 fF (``vox_data[41]``, 21.0 fF).
+
 Estimates
 ---------
 
@@ -578,20 +653,22 @@ Open items
 ----------
 
 - No sign-off item is open. Releases 1.0 to 1.2 are recorded in runs
-  ``010-release-1.0``, ``012-release-1.1`` and ``014-release-1.2``, and
-  release 2.0 in run ``018-release-2.0``.
-- The SS model's minimum period arc for ``clk`` reads 672.0 ps, above the
-  667 ps period (release 1.2: 650.8 ps). The model is written by the layout
-  tool's timer, which times the path from ``u_pos_weight_gen.x_line[2][0]``
-  to ``x_current[2][30]`` at -5.0 ps, and at -0.9 ps with sign-off's own
-  extraction, where sign-off's timer gives +31.7 ps on the same extraction.
-  The gap lies in the full adders and complex gates of that path (36 ps in
-  all). Sign-off's setup slack of +22.4 ps is the block's timing. A
-  chip-level check of the model's minimum period will flag this arc.
+  ``010-release-1.0``, ``012-release-1.1`` and ``014-release-1.2``,
+  release 2.0 in run ``018-release-2.0`` and release 2.1 in run
+  ``020-release-2.1``.
 - The proof of the RTL against release 1.2's RTL as it is ends
   INCONCLUSIVE, because the two copy enable registers have no partner.
   Every other register is proved equal with the copies loaded on every
-  edge, and the lockstep check covers the copies (``tests/equivalence``).
+  edge (``tests/equivalence``). The y and z tap copies and their enables
+  rest on the property proof of ``tests/formal``, and every output of the
+  block on the lockstep check.
+- The models give the ``vox_data`` inputs up to 12.6 ps less setup slack
+  and up to 10.5 ps more hold slack than the flat design at SS, because
+  the model lumps each input's long net into its pin capacitance (7.0 and
+  5.7 ps at FF). Their hold slack in the flat design is at least 41.1 ps at
+  SS and 19.7 ps at FF.
+- The resets and scan ports are not compared by the model check (see
+  Timing models and constraints).
 - Setup at SS closes by +22.4 ps and hold at FF by +9.0 ps (run
   ``018-release-2.0``). The worst setup paths are the convolver products
   from the y tap copies and the compositor's products from the accumulator
