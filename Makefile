@@ -24,7 +24,7 @@ include tools/sim.mk
 include mk/checks.mk
 include mk/handoff.mk
 
-.PHONY: ci model function latency lanes xcheck lockstep lockstep-selftest sections-wrap power-split placed-checks routed-checks signoff handoff stage-report
+.PHONY: ci model function latency lanes xcheck lockstep lockstep-selftest copy-proof copy-proof-rtl sections-wrap power-split placed-checks routed-checks signoff handoff stage-report
 
 # Model unit test and vector regeneration
 model:
@@ -53,6 +53,14 @@ lockstep:
 
 lockstep-selftest:
 	tclsh tests/lockstep/check_lockstep.tcl -selftest
+
+# y and z tap copies of rtl/ proved equal to release 1.2's wherever a beat reads
+# them, and the same proof on faulty copies of their enables, three of which must fail
+copy-proof:
+	tclsh tests/formal/check_copy_proof.tcl
+
+copy-proof-rtl:
+	tclsh tests/formal/check_copy_proof.tcl -no-faults
 
 # SECTIONS wrap, too long for the sign-off command's bench runs
 sections-wrap:
