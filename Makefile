@@ -91,13 +91,13 @@ routed-checks: finish
 
 # Everything that runs on each landing
 # The proof against release 1.2 takes the RTL with the tap copies loaded on
-# every edge; the lockstep check covers the copies.
+# every edge; the property proof and the lockstep check cover the copies.
 # The sign-off command's function checks and the lane-count builds run beside
 # the layout, and the early check beside the scan and equivalence checks. Each
 # writes a folder of its own, and the log of each one in the background is
 # printed when it ends.
 CI_LOGS := build/logs
-ci: model latency xcheck lockstep lockstep-selftest
+ci: model latency xcheck lockstep lockstep-selftest copy-proof
 	@mkdir -p $(CI_LOGS)
 	@$(MAKE) function > $(CI_LOGS)/function.log 2>&1 & function=$$!; \
 	$(MAKE) lanes > $(CI_LOGS)/lanes.log 2>&1 & lanes=$$!; \
@@ -131,6 +131,7 @@ signoff: synth finish
 	tclsh tests/latency/check_latency.tcl -netlist $(LAYOUT_RESULTS)/6_final.v $(addprefix -cells ,$(FINAL_CELLS)) || failed="$$failed latency"; \
 	$(MAKE) xcheck || failed="$$failed xcheck"; \
 	$(MAKE) lockstep || failed="$$failed lockstep"; \
+	$(MAKE) copy-proof || failed="$$failed copy-proof"; \
 	$(MAKE) equivalence-release || failed="$$failed equivalence-release"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff: the command and the project checks passed"
