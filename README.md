@@ -24,6 +24,7 @@ between them.
 | 1.1 | `013b131` | STATUS.PENDING clears at the edge of a section's first beat, as the specification describes, so a COMMIT in the next cycle is accepted. Delivered as a functional ECO on release 1.0's routed database: one flop removed, no cell added or moved, ten nets routed again and the flop's output net gone, LEF and pins unchanged (runs `011-eco-pending-clear` and `012-release-1.1`) |
 | 1.2 | `f67b849` | The layout and function of release 1.1, with the ECO in its own form: `rtl/`, `tb/` and the flow are release 1.0's, the RTL change and its bench runs are patches in `eco/`, and the ECO has its own sign-off configuration (runs `013-eco-form` and `014-release-1.2`) |
 | 2.0 | `adf480e` | A new implementation for power: release 1.2's function cycle for cycle, outline, pins, pin order and port budgets, with clock gates on the registers that hold their value and a new layout. 87.9 mW on the workload at TT against 101.5 mW (runs `015` to `018-release-2.0`) |
+| 2.1 | this commit | Release 2.0's layout with timing models that agree with sign-off: the SPEF is sign-off's extraction, the models are written with the timer reading each arc as its Liberty table gives it (SS minimum period of `clk` 644.7 ps against 672.0 ps), and `make handoff` checks each model against the flat design at every corner. The y and z tap copies are proved against release 1.2's by a property proof, and the project's scripts are Tcl (runs `019-timer-agreement` and `020-release-2.1`) |
 
 Each release builds from its own commit. The `tb/` of releases 1.0 to 1.2
 is not the bench that is now locked, so the sign-off command's lock check
@@ -46,11 +47,14 @@ into `rtl/`, and clock gates on the registers that held their value:
 the weight-table and line-delay entries, the y and z tap copies, the
 position generator's section steps and the AHB shadow, pending and response
 registers (the specification, Clock gating for power). The tap copies hold
-where release 1.2 reloaded them, so the lockstep check compares both RTLs'
-outputs in every cycle of every bench run, and every other register is
-proved equal to release 1.2's register by register (`tests/equivalence`).
-The proof of the RTL as it is ends INCONCLUSIVE, because the two copy
-enable registers have no partner, and stays a listed miss. Standard-cell
+where release 1.2 reloaded them. They and their enable registers rest on a
+property proof that they equal release 1.2's copies whenever a beat reads
+them (`tests/formal`), every output of the block rests on the lockstep check
+of both RTLs in every cycle of every bench run (`tests/lockstep`), and every
+other register is proved equal to release 1.2's register by register
+(`tests/equivalence`). The equivalence proof of the RTL as it is ends
+INCONCLUSIVE, because the two copy enable registers have no partner, and
+stays a listed miss. Standard-cell
 power fell from 50.65 mW to 37.05 mW. `signoff/pending` and `tb/pending`
 are empty.
 
@@ -72,7 +76,8 @@ are empty.
 | Throughput | one level-0 slice per 1,024 cycles at four lanes | `FIGURE slice_cycles 1024`, ratio 1.0 | `018` |
 | Size | about 85,000 placed instances and 12 SRAMs | 77,441 cells, 12 SRAMs; the RTL synthesizes to 59,499 cells (release 1.2: 83,399 and 69,861); no cell added to reach a size | `018` |
 | Bit-exact results | against the C model | twelve bench runs pass on the RTL and the synthesized and final netlists | `018` |
-| Same function as release 1.2 | outputs equal cycle for cycle | lockstep check over the twelve bench runs; every register but the y and z tap copies proved equal | `018`, `make lockstep`, `make equivalence-release` |
+| Same function as release 1.2 | outputs equal cycle for cycle | lockstep check over the twelve bench runs; every register but the y and z tap copies proved equal; the tap copies proved equal wherever a beat reads them | `018`, `make lockstep`, `make equivalence-release`, `make copy-proof` |
+| Timing models | accepted by a chip-level check | `clk` minimum period 644.7 ps at SS (667 ps less sign-off's slack: 644.6 ps); every port within 5 ps of the flat design at every corner, long `vox_data` inputs within 15 ps (largest 12.6 ps) | `019`, `make handoff` |
 | Scan | 16 balanced chains, shift at 100 MHz | 16 chains of 963 or 964 flops (15,416) shift on the final netlist | `018`, `make check-scan` |
 | DRC and LVS | no error beyond a stock block's | 0 judged DRC markers, LVS clean (SRAMs as LEF abstracts) | `018` |
 | Power | at most 95.0 mW on the workload at TT (`[[goal]]`) | 87.86 mW, 50.81 mW of it the SRAM models and their static estimate; standard cells 37.05 mW (release 1.2: 101.47 and 50.65 mW) | `018` |
@@ -94,7 +99,8 @@ its commit.
 
 You need the machine's `signoff` command (the project's sign-off), the
 OpenROAD flow scripts in `$FLOW_HOME`, the ASAP7 platform, Verilator,
-OpenROAD, Tcl, gcc and patch. The synthesis, place-and-route, simulation and
+OpenROAD, Tcl with tcllib, KLayout for the GDS steps, SymbiYosys with Yosys
+and Yices for the property proof, gcc, patch and procps. The synthesis, place-and-route, simulation and
 equivalence tools, their versions and which step each one runs are listed in
 [tools/README.rst](tools/README.rst).
 
@@ -107,7 +113,8 @@ make ci
 It runs the model's unit test and checks the committed vectors, the latency
 and four-state checks on the RTL, the lockstep check of the RTL against
 release 1.2's in every bench run and its self-test on a faulty copy, the
-sign-off command's lock, design, bench, mutants and coverage checks, and the
+property proof of the tap copies and its faulty copies, the sign-off
+command's lock, design, bench, mutants and coverage checks, and the
 lane-count checks. It builds the layout at full size from the checkout
 alone, through placement, clock trees and detailed routing to the final
 database, which fails on a router violation, an unrouted net or a negative
@@ -128,7 +135,7 @@ The hand-off views are built from the final database into
 
 | Target | Views |
 |---|---|
-| `make handoff` | `saltpan_vrc.gds` (merged with the SRAMs' LEF abstracts), `saltpan_vrc.lef`, `saltpan_vrc_SS.lib`, `saltpan_vrc_TT.lib`, `saltpan_vrc_FF.lib`, `saltpan_vrc.v`, `saltpan_vrc_physical.v`, `saltpan_vrc_SS.spef`, `saltpan_vrc_TT.spef`, `saltpan_vrc_FF.spef`, `func.sdc`, `shift.sdc`; each is read back and the target fails on a missing or unreadable view |
+| `make handoff` | `saltpan_vrc.gds` (merged with the SRAMs' LEF abstracts), `saltpan_vrc.lef`, `saltpan_vrc_SS.lib`, `saltpan_vrc_TT.lib`, `saltpan_vrc_FF.lib`, `saltpan_vrc.v`, `saltpan_vrc_physical.v`, `saltpan_vrc_SS.spef`, `saltpan_vrc_TT.spef`, `saltpan_vrc_FF.spef` (sign-off's extraction), `func.sdc`, `shift.sdc`; each is read back, each model is timed against the flat design at its corner (`make model-check`), and the target fails on a missing or unreadable view or a model that disagrees |
 | `make stage-report` | `stage_table.txt` (every arithmetic stage at SS) and `fanout_table.txt` (datapath register fanout) |
 
 `make checks-selftest` shows each project check failing on a faulty input.
@@ -147,10 +154,10 @@ and cell class. Other targets are described in
 | `rtl/` | SystemVerilog of the design, one module per file |
 | `tb/` | Self-checking testbench (locked) |
 | `model/` | C reference model and the vector generator |
-| `tests/` | Vector cases, latency, four-state, lane-count, lockstep and SECTIONS-wrap checks, the proof against release 1.2, simulation models |
+| `tests/` | Vector cases, latency, four-state, lane-count, lockstep and SECTIONS-wrap checks, the proofs against release 1.2, simulation models |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Floorplan, power grid, pin, scan, placement, clock tree and routing scripts |
-| `scripts/` | Floorplan, fanout, stage-balance, Vt and layout checks, worst and gated path listings, power by unit, hand-off views, layout picture |
+| `scripts/` | Floorplan, fanout, stage-balance, Vt and layout checks, worst, gated and listed path reports, power by unit, model and GDS comparisons, hand-off views and model check, layout picture |
 | `mk/` | Make rules of the project's checks and the hand-off views |
 | `signoff/` | Sign-off configuration and the locked limits |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
