@@ -200,3 +200,14 @@ instance count adds taps and the twelve SRAMs.
      - not routed again
      - 77,441
      - 12,095
+   * - ``020-release-2.1``
+     - release from a shallow clone: whole sign-off with ``--record``,
+       project checks and the proof of the tap copies, hand-off views with
+       the model check at every corner, release run
+     - +22.4 (sign-off)
+     - 0
+     - +9.0 at FF (sign-off, both modes)
+     - not reported
+     - 0 judged markers
+     - 77,441
+     - 12,095

@@ -10,8 +10,9 @@ twelve 256 x 128 SRAMs and 77,441 placed cells.
 
 ![Routed layout of release 2.0](runs/images/017-routed-small.png)
 
-The picture shows the routed design of release 2.0, whose final DEF the
-release run rebuilt byte for byte (picture from run `017`): the slice
+The picture shows the routed design of release 2.0, which release 2.1
+hands off again and whose final DEF the release runs rebuilt byte for byte
+(picture from run `017`): the slice
 memories in two tiers at the west, the accumulators against the east edge
 below the keep-out at the north-east corner, and the convolver lanes
 between them.
@@ -24,7 +25,7 @@ between them.
 | 1.1 | `013b131` | STATUS.PENDING clears at the edge of a section's first beat, as the specification describes, so a COMMIT in the next cycle is accepted. Delivered as a functional ECO on release 1.0's routed database: one flop removed, no cell added or moved, ten nets routed again and the flop's output net gone, LEF and pins unchanged (runs `011-eco-pending-clear` and `012-release-1.1`) |
 | 1.2 | `f67b849` | The layout and function of release 1.1, with the ECO in its own form: `rtl/`, `tb/` and the flow are release 1.0's, the RTL change and its bench runs are patches in `eco/`, and the ECO has its own sign-off configuration (runs `013-eco-form` and `014-release-1.2`) |
 | 2.0 | `adf480e` | A new implementation for power: release 1.2's function cycle for cycle, outline, pins, pin order and port budgets, with clock gates on the registers that hold their value and a new layout. 87.9 mW on the workload at TT against 101.5 mW (runs `015` to `018-release-2.0`) |
-| 2.1 | this commit | Release 2.0's layout with timing models that agree with sign-off: the SPEF is sign-off's extraction, the models are written with the timer reading each arc as its Liberty table gives it (SS minimum period of `clk` 644.7 ps against 672.0 ps), and `make handoff` checks each model against the flat design at every corner. The y and z tap copies are proved against release 1.2's by a property proof, and the project's scripts are Tcl (runs `019-timer-agreement` and `020-release-2.1`) |
+| 2.1 | `cfafd38` | Release 2.0's layout with timing models that agree with sign-off: the SPEF is sign-off's extraction, the models are written with the timer reading each arc as its Liberty table gives it (SS minimum period of `clk` 644.7 ps against 672.0 ps), and `make handoff` checks each model against the flat design at every corner. The y and z tap copies are proved against release 1.2's by a property proof, and the project's scripts are Tcl (runs `019-timer-agreement` and `020-release-2.1`) |
 
 Each release builds from its own commit. The `tb/` of releases 1.0 to 1.2
 is not the bench that is now locked, so the sign-off command's lock check
@@ -32,15 +33,18 @@ fails on those commits today; their sign-off records stand.
 
 ## Status
 
-Release 2.0 is signed off. It is commit `adf480e`: from `git clone --depth 1`
-of it, `make signoff` gave SIGNOFF PASS (28 checks passed, the others not
+Release 2.1 is signed off. It is commit `cfafd38`, which hands off release
+2.0's layout with new parasitics and timing models: from `git clone --depth
+1` of it, `make signoff` rebuilt the final DEF byte for byte (MD5
+`72fc0ad3d5cccfe1281d698132328c36`), gave SIGNOFF PASS (28 checks passed, the others not
 applicable) and passed the project's checks, `signoff run
-signoff/saltpan_vrc.toml --release` gave SIGNOFF PASS (29 checks passed,
-the record 18 of 18), and `make handoff` wrote and read back every view,
-the LEF abstract byte for byte release 1.2's (run `018-release-2.0`). The
-integration notes list what changes for the chip and the open items
-([doc/integration.rst](doc/integration.rst)). Every figure
-below comes from run `018` unless another run is named.
+signoff/saltpan_vrc.toml --release` gave SIGNOFF PASS (29 checks passed, the record 18 of 18), and
+`make handoff` wrote and read back every view and passed the model check at
+SS, TT and FF (run `020-release-2.1`). The GDS, LEF, netlists and
+constraints are release 2.0's. The integration notes list what changes for
+the chip and the open items ([doc/integration.rst](doc/integration.rst)).
+The layout figures below come from run `018`, whose layout this is, unless
+another run is named.
 
 The design is release 1.2's delivered RTL, with the PENDING change folded
 into `rtl/`, and clock gates on the registers that held their value:
