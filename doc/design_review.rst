@@ -251,7 +251,7 @@ under ``tests/``.
      - The tables and the index pipeline start free and equal in both
        designs, the copies and their enables free and independent, and
        table writes fall only in cycles with ``running`` low.
-     - ``make copy-proof`` with its four faulty copies
+     - ``make copy-proof`` with its five faulty copies (run ``020``)
    * - 25
      - The model's arcs are compared with sign-off's slacks directly. They
        differ in reference point, driver and derate, so the comparison
