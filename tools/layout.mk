@@ -27,8 +27,8 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	cts grt route route-check finish finish-check route-picture
 
 # Start again from the netlist when its content changes
-$(eval $(call content_stamp,layout_netlist,$(LAYOUT_NETLIST) $(LAYOUT_SDC)))
-$(STAMP_DIR)/layout_netlist.sha: $(NETLIST)
+$(eval $(call content_stamp,layout_netlist,$(LAYOUT_NETLIST) $(LAYOUT_SDC) $(CORE_PERIOD_FILE)))
+$(STAMP_DIR)/layout_netlist.sha: $(NETLIST) $(CORE_PERIOD_FILE)
 
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(STAMP_DIR)/layout_netlist.sha
 	mkdir -p $(@D)

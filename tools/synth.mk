@@ -16,7 +16,8 @@ EARLY_DIR ?= build/signoff-early-$(basename $(notdir $(EARLY_DESIGN)))
 # Synthesis with gatesyn
 synth: $(NETLIST)
 
-$(eval $(call content_stamp,synth,$(RTL_FILES) tools/synth.tcl constraints/func.sdc))
+$(eval $(call content_stamp,synth,$(RTL_FILES) tools/synth.tcl constraints/func.sdc $(CORE_PERIOD_FILE)))
+$(STAMP_DIR)/synth.sha: $(CORE_PERIOD_FILE)
 
 $(NETLIST): $(STAMP_DIR)/synth.sha
 	rm -rf $(SYNTH_DIR)/stages
