@@ -18,6 +18,18 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# Speed grade
+# The core period in ps that constraints/func.sdc reads. The build closes the
+# 1.6 GHz grade, and the same layout signs off at 667 ps for the 1.5 GHz grade.
+# The period's own stamp file makes a new value redo synthesis and layout.
+CORE_PERIOD_PS ?= 625
+export CORE_PERIOD_PS
+CORE_PERIOD_FILE := $(STAMP_DIR)/core_period.txt
+$(CORE_PERIOD_FILE): FORCE
+	@mkdir -p $(STAMP_DIR)
+	@echo "$(CORE_PERIOD_PS)" > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: core period $(CORE_PERIOD_PS) ps"; fi
+
 include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
@@ -30,11 +42,13 @@ include mk/handoff.mk
 model:
 	$(MAKE) -C model test cases
 
-# Lock, design, bench, mutants and coverage through the sign-off command
+# Lock, design, bench, mutants and coverage through the sign-off command, and
+# the lock, design and bench checks of the 1.6 GHz grade, whose bench runs at 625 ps
 FUNCTION_JOBS := 6
 function:
 	signoff lock
 	signoff run signoff/saltpan_vrc.toml --only lock,design,bench,mutants,coverage -j $(FUNCTION_JOBS) --out build/signoff-function
+	signoff run signoff/saltpan_vrc_1g6.toml --only lock,design,bench -j $(FUNCTION_JOBS) --out build/signoff-function-1g6
 
 # Project checks on the RTL
 latency:
@@ -103,6 +117,7 @@ ci: model latency xcheck lockstep lockstep-selftest copy-proof
 	$(MAKE) lanes > $(CI_LOGS)/lanes.log 2>&1 & lanes=$$!; \
 	failed=""; \
 	$(MAKE) synth finish check-floorplan-final || failed="$$failed layout"; \
+	$(MAKE) grade-check-selftest || failed="$$failed grades"; \
 	wait $$function || failed="$$failed function"; \
 	cat $(CI_LOGS)/function.log; \
 	wait $$lanes || failed="$$failed lanes"; \

@@ -1,7 +1,17 @@
 # Functional mode constraints
 
+# Core clock period in ps
+# One value sets the speed grade: 667 for 1.5 GHz, 625 for 1.6 GHz. The core clock
+# and every bound below that is one core period follow it; the port budgets are
+# absolute times and stay as they are in both grades. The sign-off configurations
+# and the build give it as the variable CORE_PERIOD_PS.
+if {![info exists ::env(CORE_PERIOD_PS)] || $::env(CORE_PERIOD_PS) ni {667 625}} {
+    error "func.sdc: CORE_PERIOD_PS must be 667 (1.5 GHz) or 625 (1.6 GHz)"
+}
+set core_period $::env(CORE_PERIOD_PS)
+
 # Clocks
-create_clock -name clk -period 667 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 set_clock_uncertainty -setup 20 [get_clocks {clk hclk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk hclk}]
@@ -58,26 +68,26 @@ set_output_delay {*}$fabric_clock -max 1250 $bus_outputs
 # scan ports reach a flop, so their bounds apply once scan flops are present.
 if {[llength [get_pins -quiet -hierarchical */SI]] > 0} {
     # Bound scan_in as an asynchronous input, since it is static while scan_en is 0 and heads chains on either clock.
-    set_max_delay -ignore_clock_latency 667 -from [get_ports {scan_in[*]}]
+    set_max_delay -ignore_clock_latency $core_period -from [get_ports {scan_in[*]}]
     # Drop hold on scan_in, whose data no flop takes while scan_en is 0.
     set_false_path -hold -from [get_ports {scan_in[*]}]
     # Bound scan_out without a clock, since here it only shows the last flop of a chain on either clock.
-    set_max_delay -ignore_clock_latency 667 -to [get_ports {scan_out[*]}]
+    set_max_delay -ignore_clock_latency $core_period -to [get_ports {scan_out[*]}]
     # Drop hold on scan_out, which carries no functional data.
     set_false_path -hold -to [get_ports {scan_out[*]}]
 }
 
 # Resets
 # Bound both asynchronous resets instead of timing them to a clock, as each is released through its own synchronizer.
-set_max_delay -ignore_clock_latency 667 -from [get_ports {rst_n hresetn}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n hresetn}]
 # Drop hold on the resets, since assertion is asynchronous and release is resynchronized.
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # Clock domain crossings
 # Bound fabric-to-core paths to one core period, so that the held AHB words settle before the synchronized request that qualifies them.
-set_max_delay -ignore_clock_latency 667 -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks hclk] -to [get_clocks clk]
 # Bound core-to-fabric paths to one core period, so that the held response settles before the synchronized acknowledge.
-set_max_delay -ignore_clock_latency 667 -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks hclk]
 # Drop hold from fabric to core, because the clocks are unrelated and two-flop synchronizers take any arrival.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # Drop hold from core to fabric for the same reason.

@@ -115,3 +115,32 @@ checks-selftest:
 		env $(call check_gds,$(BAD_DIR)/missing.gds); \
 	if [ -n "$$failed" ]; then echo "checks-selftest: FAIL:$$failed"; exit 1; fi; \
 	echo "checks-selftest: PASS"
+
+# Constraints of the two speed grades
+# The timer reads constraints/func.sdc at each grade's core period on a DEF with
+# its scan flops and writes the constraints as it holds them; the comparison
+# fails on any difference but the core clock's period and the bounds of one
+# core period. The self-test changes one port budget in a copy and expects a failure.
+GRADE_DEF ?= $(LAYOUT_WORK)/final.def
+GRADE_WORK = $(CHECK_WORK)/grades
+write_grade = CORE_PERIOD_PS=$(1) GRADE_MODE=write FLOW_HOME=$(FLOW_HOME) GRADE_DEF=$(GRADE_DEF) GRADE_SDC=$(2) \
+	GRADE_OUT=$(3) openroad -no_splash -exit $(CURDIR)/scripts/compare_grades.tcl > $(3).log 2>&1 || { tail -3 $(3).log; exit 1; }
+
+.PHONY: grade-check grade-check-selftest
+grade-check:
+	@mkdir -p $(GRADE_WORK)
+	@$(call write_grade,667,constraints/func.sdc,$(GRADE_WORK)/func_667.sdc)
+	@$(call write_grade,625,constraints/func.sdc,$(GRADE_WORK)/func_625.sdc)
+	tclsh scripts/compare_grades.tcl $(GRADE_WORK)/func_667.sdc 667 $(GRADE_WORK)/func_625.sdc 625
+
+grade-check-selftest: grade-check
+	@sed 's/-max 267 \$$pixel_outputs/-max 250 $$pixel_outputs/' constraints/func.sdc > $(GRADE_WORK)/budget.sdc
+	@! cmp -s constraints/func.sdc $(GRADE_WORK)/budget.sdc || { echo "selftest: the pixel output budget was not found"; exit 1; }
+	@$(call write_grade,625,$(GRADE_WORK)/budget.sdc,$(GRADE_WORK)/budget_625.sdc)
+	@if tclsh scripts/compare_grades.tcl $(GRADE_WORK)/func_667.sdc 667 $(GRADE_WORK)/budget_625.sdc 625 > $(GRADE_WORK)/selftest.log 2>&1; then \
+		echo "selftest: grades passed a copy with the pixel output budget at 250 ps"; exit 1; \
+	elif ! grep -q '^GRADES FAIL: .* only at 625 ps' $(GRADE_WORK)/selftest.log || ! grep -q 'only at 625 ps: set_output_delay 250.0000 .* -max .*pix_' $(GRADE_WORK)/selftest.log; then \
+		echo "selftest: grades stopped without the expected reason, see $(GRADE_WORK)/selftest.log"; exit 1; \
+	else \
+		echo "selftest: grades failed as expected: $$(grep '^GRADES FAIL' $(GRADE_WORK)/selftest.log)"; \
+	fi

@@ -11,6 +11,7 @@ gds = "build/saltpan_vrc/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "667" }
 
 # Scan shift at 100 MHz, every flop on clk
 [[mode]]
