@@ -1,11 +1,40 @@
 # Setup repair on the placed design
 
-# Keep the cells at the data ports
-# Sign-off wants a buffer or inverter between each port and the logic, and the
-# setup repair below may remove the one that repair_design put on a port's net
-# (run 017: hresetn).
+# Buffer the inputs that meet logic
+# Sign-off wants a buffer or inverter between each port and the logic. The port
+# buffering before placement leaves out hresetn and test_mode, and the setup
+# repair before this step takes out a few voxel input buffers (run 021). Each new
+# buffer goes at its port, and legalization moves it onto the nearest free site.
 set block [ord::get_db_block]
 set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports || [$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    lassign [$bterm getFirstPinLocation] found x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] -buffer_name port_buffer \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr buffered
+  }
+}
+puts "Placement repair: $buffered inputs buffered"
+if {$buffered > 0} {
+  detailed_placement
+}
+
+# Keep the cells at the data ports
+# The setup repair below may remove the buffer that repair_design put on a port's
+# net (run 017: hresetn).
 set kept 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
