@@ -1,6 +1,5 @@
 # Arithmetic stage balance check
 
-set spread_limit 133.0
 set project $::env(CHECK_PROJECT)
 set design $::env(CHECK_DESIGN)
 set spef ""
@@ -73,6 +72,11 @@ if {[catch {
 } message]} {
   fail "cannot apply the constraints: $message"
 }
+
+# Take a fifth of the core period as the limit
+set period [get_property [get_clocks clk] period]
+set spread_limit [expr {$period / 5.0}]
+puts [format "Stages: core period %.1f ps, spread limit %.1f ps" $period $spread_limit]
 
 # Add the parasitics
 # A routed design brings its SPEF, a placed one is estimated from placement.
