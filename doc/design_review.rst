@@ -12,7 +12,9 @@ for power), given the requirements and the plan only, with the cases of a
 table write in a section's first-beat cycle, a refused table write during
 a section, scan shift, a core reset in mid-section, a level change between
 sections and the enables after reset. Rows 22 to 26 came from a review of
-release 2.1's plan against the requirements and release 2.0's project. The
+release 2.1's plan against the requirements and release 2.0's project, and
+rows 27 to 31 from a review of release 3.0's plan (the 1.6 GHz grade)
+against the requirements and release 2.1's project. The
 test names are the bench runs of ``design.json`` and the project checks
 under ``tests/``.
 
@@ -271,3 +273,63 @@ under ``tests/``.
        ``hclk`` is missing.
      - ``scripts/handoff/check_view.tcl`` in ``make handoff``, and its
        bad-input case
+   * - 27
+     - A retiming across the position generator and the convolver lanes
+       (stage 7 takes the generator's tap copies), or across the
+       accumulator channels and the compositors (stage 22 reads the
+       accumulator memories), changes both units' ports. A per-unit proof
+       against release 2.1 then fails, and the register-by-register proof
+       ends INCONCLUSIVE, on a correct change.
+     - Proof that cannot pass
+     - A retiming proves the smallest group of units whose outer ports keep
+       release 2.1's behaviour by a miter against release 2.1's group, with
+       one faulty copy that must fail, and the register-by-register proof
+       runs with that group as a black box in both designs. The plan for
+       625 ps needs no RTL change (the specification, Speed plan for
+       625 ps), so no group exists and the RTL is release 2.1's.
+     - Run ``021`` (the measurement that needs no retiming), ``make
+       lockstep``, ``make copy-proof``
+   * - 28
+     - The bench, the gate simulation and the power workload run at
+       ``design.json``'s 0.667 ns, which the 1.6 GHz configuration refuses
+       for its power at 625 ps.
+     - Check that cannot run
+     - ``signoff/saltpan_vrc_1g6.toml`` names its own design description,
+       ``designs/saltpan_vrc_1g6.json``, at 0.625 ns. At that period the
+       locked bench's ahb run cannot end, because ``hclk`` is exactly four
+       core periods and the run waits for an ``hclk`` edge in the middle of
+       a ``clk`` cycle. It is listed in ``tb/pending``.
+     - ``signoff run signoff/saltpan_vrc_1g6.toml --only design,bench`` in
+       ``make ci``
+   * - 29
+     - Decaps placed beside the densest logic before routing take the sites
+       that the post-route repair needs, or are moved under routed wires
+       by its legalization.
+     - Layout fault
+     - Decaps are placed and fixed after the last repair before detailed
+       routing, by a stated rule that leaves a share of free sites in each
+       decap region, and the post-route repair fails if a decap has moved.
+     - Run ``022``, the post-route repair's check in ``flow/route_repair.tcl``
+   * - 30
+     - Five ``set_max_delay`` bounds of one core period are written as
+       667 ps, so constraints that differ in the clock alone keep them at
+       1.07 periods.
+     - Wrong constraint
+     - ``constraints/func.sdc`` derives the clock and the five bounds from
+       one period value, ``CORE_PERIOD_PS``, and the port budgets stay
+       absolute. A project check compares both grades' constraints as the
+       timer holds them and fails on any other difference.
+     - ``make grade-check`` and its self-test on a copy with the pixel
+       output budget at 250 ps, in ``make ci``
+   * - 31
+     - With the 625 ps setup missed and listed, ``--release`` and the
+       hand-off's period bound fail, and the notes would announce a grade
+       that is not signed off.
+     - Release fault
+     - If a target of the 1.6 GHz grade is still missed after three
+       attempts, it stays in ``signoff/pending``, ``--release`` runs on the
+       1.5 GHz configuration alone, the hand-off checks the SS model's
+       minimum period against the measured one, and the README and
+       integration notes say that the grade is not signed off, with its
+       best period.
+     - Run ``022`` and the release record

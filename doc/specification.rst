@@ -6,8 +6,9 @@ of pre-classified voxels from a multiresolution volume store, resamples them
 with a separable three-tap convolution and composites the samples front to
 back into 4,096 ray accumulators. When a section is complete you read the
 accumulators out as a pixel stream for the warp unit. The block is one flat
-level, ``saltpan_vrc``, implemented in ASAP7 and closed at 667 ps (1.5 GHz) on
-the core clock at the SS corner, 0.63 V, 100 C.
+level, ``saltpan_vrc``, implemented in ASAP7. One die serves two speed
+grades, closed at 667 ps (1.5 GHz) and at 625 ps (1.6 GHz) on the core clock
+at the SS corner, 0.63 V, 100 C.
 
 The resampling follows "A Real-Time Volume Rendering Architecture Using an
 Adaptive Resampling Scheme for Parallel and Perspective Projections" (Ogata,
@@ -369,7 +370,7 @@ Clocks
      - Period
      - Domain
    * - ``clk``
-     - 667 ps
+     - 667 ps (1.5 GHz grade) or 625 ps (1.6 GHz grade)
      - Everything except the AHB slave
    * - ``hclk``
      - 2.5 ns, asynchronous to ``clk``
@@ -383,6 +384,60 @@ because every lane reads them every cycle. An AHB access crosses by a
 four-phase request and acknowledge handshake with two-flop synchronizers.
 The data, address and response words are held stable while they cross, and
 are qualified by the synchronized request or acknowledge.
+
+Speed grades
+^^^^^^^^^^^^
+
+The 1.6 GHz grade serves an accelerator whose volume store is HBM3 at
+6.4 Gb/s per pin. Half a pseudo-channel, 16 pins, then carries 102.4 Gb/s,
+which is one 64-bit voxel beat (four 16-bit voxels) per cycle at 1.6 GHz, so
+the core clock is 625 ps. The 1.5 GHz grade stays at 667 ps. Both grades
+are the same final database, judged under its own sign-off configuration
+(``signoff/saltpan_vrc.toml`` and ``signoff/saltpan_vrc_1g6.toml``).
+
+Only the core period differs. ``constraints/func.sdc`` takes it from
+``CORE_PERIOD_PS`` (667 or 625), and the core clock and every bound of one
+core period follow it: scan in and out, both resets and both crossing
+directions. Everything else is the same in both grades:
+
+- 5% OCV, and 20 ps of setup and 10 ps of hold uncertainty
+- ``hclk`` at 2.5 ns and scan shift at 100 MHz
+- the port budgets, in absolute time: voxel 300 ps, pixel 267 ps, AHB and
+  scan 1.25 ns, because the memory controller and the warp unit keep their
+  own output and input times
+- the outline, keep-out, pins and pin order, signals on M1 to M7, and static
+  IR drop within 3% with each SRAM at 3 mW
+- the cell ceiling and the throughput of one level-0 slice per 1,024 cycles
+- function, cycle for cycle, and the latency of exactly 23 cycles at every
+  level
+
+.. list-table:: Targets of the 1.6 GHz grade
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - Setup at SS and hold at SS and FF
+     - met at 625 ps with the margins above
+   * - Power on the workload at TT, at 625 ps
+     - at most 95.0 mW
+   * - Stage balance
+     - every arithmetic stage within 125 ps (a fifth of the period) of the
+       others, on the routed database
+   * - Fanout of datapath registers
+     - at most 24 sinks, placed
+   * - SLVT share
+     - at most 35% of cells
+   * - Latency
+     - exactly 23 cycles at every level
+   * - Scan
+     - 16 chains, balanced within one flop
+   * - Keep-out
+     - no cell, pin or M1 to M7 shape
+
+From run ``018``'s split, the faster clock alone takes the workload's power
+from 87.86 mW to about 91.5 mW: the standard cells' 37.05 mW and the SRAM
+models' 14.8 mW of dynamic power scale by 1.067, and the 36 mW static SRAM
+estimate stays. That leaves about 3.5 mW for what the speed itself costs.
 
 Resets
 ------
@@ -721,8 +776,73 @@ Every arithmetic stage is budgeted at about 410 ps of LVT logic at SS:
 
 SLVT cells are used only where placed timing shows the need, within the
 limit of 35% of cells. The worst path of each arithmetic stage of the
-convolvers and the compositor must lie within 133 ps (a fifth of the
-period) of the others on the routed database.
+convolvers and the compositor must lie within a fifth of the period of the
+others on the routed database: 133 ps at 667 ps, 125 ps at 625 ps. At 625 ps
+the budget loses 42 ps of logic, which leaves about 370 ps.
+
+Speed plan for 625 ps
+^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.1's final database, built for 667 ps, misses 625 ps by 19.6 ps at
+SS, with 169 of 32,263 endpoints failing and 945.9 ps of total negative slack
+(run ``021``). Hold is unchanged (+9.0 ps at FF). Every failing path is short
+of the period by less than the 42 ps that the faster clock takes, and none is
+limited by wire or by clock skew: wires add 2 to 5 ps on the arithmetic
+paths, and launch and capture clocks agree within 10 ps once the common
+path's pessimism is removed. The cause is logic depth and cell size on a
+netlist and layout that synthesis and repair sized for 667 ps.
+
+.. list-table:: Failing paths of release 2.1 at 625 ps, and the plan (run ``021``)
+   :header-rows: 1
+
+   * - Stage or group
+     - Endpoints failing, worst
+     - Cause
+     - Fix and expected gain
+   * - Stage 7, y products (from the y tap copies)
+     - 44, -19.6 ps
+     - 16 cells, 496 ps of cell delay, 2.7 ps of wire
+     - synthesis and repair at 625 ps: sizing and SLVT on the partial-product
+       and carry-save cells; 20 to 30 ps
+   * - Stage 14, z products
+     - 41, -16.6 ps
+     - as stage 7
+     - as stage 7
+   * - Stage 22, accumulator read into the compositor product
+     - 34, -17.3 ps
+     - SRAM access with its 10% derate, then 14 cells and 19.5 ps of wire
+     - sizing after the memory, and placement of the product registers
+       toward the accumulator memories under timing at 625 ps; 20 ps
+   * - Stages 3 and 4, x products and sums
+     - 22, -10.6 ps
+     - 16 to 17 cells, under 2 ps of wire
+     - as stage 7; 15 ps
+   * - ``pix_ready`` into the pixel buffer entries
+     - 11, -13.6 ps
+     - 267 ps input budget, then 10 cells and 15.8 ps of wire to the
+       entry enables
+     - buffering and sizing of the enable tree at 625 ps; 15 ps
+   * - Position generator, x line to x current
+     - 3, -10.3 ps
+     - 13 cells
+     - sizing; 10 ps
+   * - Stages 15, 21 and 23
+     - 5, -7.9 ps
+     - 12 to 14 cells
+     - sizing; 10 ps
+
+The levers were taken in this order. Moving logic between stages, or
+carry-save and precomputation changes, were not needed: each would move
+logic across the generator and the lanes (stage 7 takes the generator's tap
+copies) or across the accumulator channels and the compositors (stage 22),
+which changes both units' ports and needs a group proof against release
+2.1's RTL. No stage needs a new register, so the latency stays 23. The
+layout is built again at 625 ps on the same outline and floorplan, with
+synthesis and every repair step targeting 625 ps, and with SLVT allowed up
+to the 35% cap. Useful skew is not used. The expected power cost is under
+1 mW of the 3.5 mW (resized cells and SLVT leakage), before spare and decap
+cells. The RTL is release 2.1's.
+
 
 Fanout
 ^^^^^^

@@ -211,3 +211,14 @@ instance count adds taps and the twelve SRAMs.
      - 0 judged markers
      - 77,441
      - 12,095
+   * - ``021-release-2.1-at-625ps``
+     - release 2.1's routed database, no new layout: sign-off's timing
+       checks at the 1.6 GHz grade's 625 ps, and its failing endpoints by
+       unit and stage
+     - -19.6 (sign-off)
+     - -945.9 (sign-off, 169 endpoints)
+     - +9.0 at FF (sign-off, both modes)
+     - not reported
+     - not routed again
+     - 77,441
+     - 12,095
