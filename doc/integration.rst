@@ -132,6 +132,39 @@ Clocks
      - 10 ns (100 MHz)
      - Every flop, the fabric half included, through the test clock mux
 
+Speed grades
+^^^^^^^^^^^^
+
+Release 3.0 adds a 1.6 GHz grade on the same die, with ``clk`` at 625 ps.
+It is in progress and not signed off: release 2.1 (commit ``cfafd38``) is
+the signed-off release, at 1.5 GHz only. The two grades differ in the core
+period and in the bounds of one core period, and in nothing else:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraint
+     - 1.5 GHz grade
+     - 1.6 GHz grade
+   * - ``clk`` period
+     - 667 ps
+     - 625 ps
+   * - ``rst_n`` and ``hresetn``, from the pin, no hold check
+     - 667 ps
+     - 625 ps
+   * - ``scan_in`` and ``scan_out`` in the functional mode, no clock
+     - 667 ps
+     - 625 ps
+   * - ``hclk`` to ``clk`` and ``clk`` to ``hclk``, no hold check
+     - 667 ps
+     - 625 ps
+   * - Port budgets, ``hclk``, uncertainty, derates, ``shift`` mode
+     - as listed in this guide
+     - the same
+
+The block's ``constraints/func.sdc`` takes the period from the variable
+``CORE_PERIOD_PS`` (667 or 625) and fails without it.
+
 ``clk`` and ``hclk`` are asynchronous to each other, and you need not
 relate them. The only crossing is the register file's four-phase handshake,
 whose request, acknowledge and ready levels pass two-flop synchronizers. The

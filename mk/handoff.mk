@@ -16,7 +16,7 @@ HANDOFF_LEF = $(HANDOFF_DIR)/saltpan_vrc.lef
 HANDOFF_NETLIST = $(HANDOFF_DIR)/saltpan_vrc.v
 HANDOFF_PHYSICAL_NETLIST = $(HANDOFF_DIR)/saltpan_vrc_physical.v
 HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/saltpan_vrc_$(corner).spef)
-HANDOFF_SDCS = $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc
+HANDOFF_SDCS = $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/func_1g6.sdc $(HANDOFF_DIR)/shift.sdc
 HANDOFF_SCRIPTS = $(CURDIR)/scripts/handoff
 
 handoff_env = FLOW_HOME=$(FLOW_HOME) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RECORD=$(HANDOFF_RECORD)
@@ -76,6 +76,19 @@ $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
+# Write each grade's functional constraints with its core period in place
+# func.sdc is the 1.5 GHz grade's, func_1g6.sdc the 1.6 GHz grade's.
+grade_sdc = mkdir -p $(@D); \
+	{ echo "\# Written by make handoff from constraints/func.sdc with a core period of $(1) ps"; \
+	  sed -e '/^if {!\[info exists ::env(CORE_PERIOD_PS)\]/,/^}$$/d' -e 's/^set core_period .*/set core_period $(1)/' $<; } > $@; \
+	grep -q '^set core_period $(1)$$' $@ && ! grep -n '::env(CORE_PERIOD_PS)' $@
+
+$(HANDOFF_DIR)/func.sdc: constraints/func.sdc
+	$(call grade_sdc,667)
+
+$(HANDOFF_DIR)/func_1g6.sdc: constraints/func.sdc
+	$(call grade_sdc,625)
+
 # Drop set_driving_cell for the timing models
 # write_timing_model would count the outside driver into every arc.
 $(HANDOFF_WORK)/model.sdc: constraints/func.sdc
@@ -99,7 +112,7 @@ $(HANDOFF_DIR)/saltpan_vrc_%.lib: $(HANDOFF_DIR)/saltpan_vrc_%.spef $(HANDOFF_WO
 HANDOFF_TOLERANCE_PS ?= 5
 HANDOFF_LONG_NET_FF ?= 10
 HANDOFF_LONG_NET_PS ?= 15
-HANDOFF_MODEL_WORK = $(HANDOFF_WORK)/model_check
+HANDOFF_MODEL_WORK = $(HANDOFF_WORK)/model_check_$(CORE_PERIOD_PS)
 check_model = FLOW_HOME=$(FLOW_HOME) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_LIBERTY=$(3) HANDOFF_MODEL_DIR=$(4) \
 	HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_SPEF=$(HANDOFF_DIR)/saltpan_vrc_$(2).spef HANDOFF_SDC=$(CURDIR)/constraints/func.sdc \
 	HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE_PS) HANDOFF_LONG_NET_FF=$(HANDOFF_LONG_NET_FF) \
@@ -151,9 +164,11 @@ handoff:
 		$(MAKE) --no-print-directory $(HANDOFF_DIR)/saltpan_vrc_$$corner.lib || failed="$$failed liberty-build-$$corner"; \
 		view liberty_$$corner env $(call check_view,liberty,$(HANDOFF_DIR)/saltpan_vrc_$$corner.lib); \
 	done; \
-	$(MAKE) --no-print-directory model-check || failed="$$failed model-check"; \
+	$(MAKE) --no-print-directory model-check CORE_PERIOD_PS=667 || failed="$$failed model-check-667"; \
+	$(MAKE) --no-print-directory model-check CORE_PERIOD_PS=625 || failed="$$failed model-check-625"; \
 	$(MAKE) --no-print-directory $(HANDOFF_SDCS) || failed="$$failed sdc-build"; \
 	view sdc_func env $(call check_view,sdc,$(HANDOFF_DIR)/func.sdc); \
+	view sdc_func_1g6 env $(call check_view,sdc,$(HANDOFF_DIR)/func_1g6.sdc); \
 	view sdc_shift env $(call check_view,sdc,$(HANDOFF_DIR)/shift.sdc); \
 	if [ -n "$$failed" ]; then echo "handoff: FAIL:$$failed"; exit 1; fi; \
 	echo "handoff: PASS, every view in $(HANDOFF_DIR) read back"
