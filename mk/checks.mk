@@ -109,6 +109,8 @@ checks-selftest:
 		env $(call check_view,sdc,$(BAD_DIR)/unmatched.sdc); \
 	expect_fail handoff_model_arc 'MODEL CHECK FAIL: .* at ahb_hsel setup' \
 		env $(call check_model,compare,SS,$(BAD_DIR)/model_arc_SS.lib,$(BAD_DIR)/model); \
+	expect_fail handoff_period_bound "the model's clk minimum period [0-9.]+ ps is over the period of 500 ps" \
+		env $(call check_model,compare,SS,$(HANDOFF_DIR)/saltpan_vrc_SS.lib,$(HANDOFF_MODEL_WORK),500); \
 	expect_fail handoff_no_period 'liberty: no minimum_period arc for (clk|hclk)' \
 		env $(call check_view,liberty,$(BAD_DIR)/no_period_SS.lib); \
 	expect_fail handoff_missing 'gds: .* is missing' \

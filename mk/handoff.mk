@@ -108,14 +108,16 @@ $(HANDOFF_DIR)/saltpan_vrc_%.lib: $(HANDOFF_DIR)/saltpan_vrc_%.spef $(HANDOFF_WO
 # The reference session times the final DEF on the hand-off SPEF, the model
 # session one instance of the model, and the comparison holds every port to
 # HANDOFF_TOLERANCE_PS, and inputs of more than HANDOFF_LONG_NET_FF to
-# HANDOFF_LONG_NET_PS, in ps (the integration notes give the reasons).
+# HANDOFF_LONG_NET_PS, in ps (the integration notes give the reasons). The
+# model's clk minimum period must not exceed the grade's period, HANDOFF_CLK_PERIOD.
 HANDOFF_TOLERANCE_PS ?= 5
+HANDOFF_CLK_PERIOD ?= $(CORE_PERIOD_PS)
 HANDOFF_LONG_NET_FF ?= 10
 HANDOFF_LONG_NET_PS ?= 15
 HANDOFF_MODEL_WORK = $(HANDOFF_WORK)/model_check_$(CORE_PERIOD_PS)
 check_model = FLOW_HOME=$(FLOW_HOME) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_LIBERTY=$(3) HANDOFF_MODEL_DIR=$(4) \
 	HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_SPEF=$(HANDOFF_DIR)/saltpan_vrc_$(2).spef HANDOFF_SDC=$(CURDIR)/constraints/func.sdc \
-	HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE_PS) HANDOFF_LONG_NET_FF=$(HANDOFF_LONG_NET_FF) \
+	HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE_PS) HANDOFF_LONG_NET_FF=$(HANDOFF_LONG_NET_FF) HANDOFF_CLK_PERIOD=$(if $(5),$(5),$(HANDOFF_CLK_PERIOD)) \
 	HANDOFF_LONG_NET_TOLERANCE=$(HANDOFF_LONG_NET_PS) openroad -no_splash -exit $(HANDOFF_SCRIPTS)/check_model.tcl
 
 $(HANDOFF_MODEL_WORK)/reference_%.txt: $(HANDOFF_DEF) $(HANDOFF_DIR)/saltpan_vrc_%.spef constraints/func.sdc \

@@ -548,6 +548,16 @@ switch -- $mode {
       }
     }
 
+    # Hold the model's clk minimum period to the grade's period
+    if {[info exists ::env(HANDOFF_CLK_PERIOD)] && $::env(HANDOFF_CLK_PERIOD) ne "" && [dict exists $model periods clk]} {
+      set bound $::env(HANDOFF_CLK_PERIOD)
+      set timed [dict get $model periods clk]
+      puts "Model check: clk minimum period [format %.1f $timed] ps, bound $bound ps"
+      if {$timed > $bound} {
+        lappend faults "the model's clk minimum period [format %.1f $timed] ps is over the period of $bound ps"
+      }
+    }
+
     # Report the largest differences and every one over the tolerance
     set over {}
     set largest ""
