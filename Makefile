@@ -36,7 +36,7 @@ include tools/sim.mk
 include mk/checks.mk
 include mk/handoff.mk
 
-.PHONY: ci model function latency lanes xcheck lockstep lockstep-selftest copy-proof copy-proof-rtl sections-wrap power-split placed-checks routed-checks signoff handoff stage-report
+.PHONY: ci model function latency lanes ahb-624 xcheck lockstep lockstep-selftest copy-proof copy-proof-rtl sections-wrap power-split placed-checks routed-checks signoff handoff stage-report
 
 # Model unit test and vector regeneration
 model:
@@ -75,6 +75,12 @@ copy-proof:
 
 copy-proof-rtl:
 	tclsh tests/formal/check_copy_proof.tcl -no-faults
+
+# The bench's ahb run at 624 ps on the RTL and the final netlist, beside its
+# listed miss at 625 ps, where the RTL's run must still fail
+ahb-624:
+	tclsh tests/ahb/check_ahb.tcl -pass 0.624 -fail 0.625
+	tclsh tests/ahb/check_ahb.tcl -netlist $(LAYOUT_RESULTS)/6_final.v $(addprefix -cells ,$(FINAL_CELLS)) -pass 0.624
 
 # SECTIONS wrap, too long for the sign-off command's bench runs
 sections-wrap:
@@ -127,10 +133,13 @@ ci: model latency xcheck lockstep lockstep-selftest copy-proof
 		> $(CI_LOGS)/early.log 2>&1 & early=$$!; \
 	failed=""; \
 	$(MAKE) check-scan CHECK_STAGE=6_final || failed="$$failed scan"; \
+	$(MAKE) ahb-624 > $(CI_LOGS)/ahb.log 2>&1 & ahb=$$!; \
 	$(MAKE) equivalence EQ_NETLIST=$(LAYOUT_RESULTS)/6_final.v EQ_DIR=build/eq-final || failed="$$failed equivalence"; \
 	$(MAKE) equivalence-release || failed="$$failed equivalence-release"; \
 	wait $$early || failed="$$failed early"; \
 	cat $(CI_LOGS)/early.log; \
+	wait $$ahb || failed="$$failed ahb"; \
+	cat $(CI_LOGS)/ahb.log; \
 	if [ -n "$$failed" ]; then echo "ci: FAIL:$$failed"; exit 1; fi
 	@echo "ci: all checks passed"
 
