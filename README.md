@@ -28,23 +28,44 @@ between them.
 | 2.1 | `cfafd38` | Release 2.0's layout with timing models that agree with sign-off: the SPEF is sign-off's extraction, the models are written with the timer reading each arc as its Liberty table gives it (SS minimum period of `clk` 644.7 ps against 672.0 ps), and `make handoff` checks each model against the flat design at every corner. The y and z tap copies are proved against release 1.2's by a property proof, and the project's scripts are Tcl (runs `019-timer-agreement` and `020-release-2.1`) |
 
 Each release builds from its own commit. The `tb/` of releases 1.0 to 1.2
-is not the bench that is now locked, so the sign-off command's lock check
-fails on those commits today; their sign-off records stand.
+is not the bench that is now locked, and no release up to 2.1 has the 1.6
+GHz grade's locked limits, so the sign-off command's lock check fails on
+those commits today; their sign-off records stand.
 
 ## Status
 
-Release 2.1 is signed off. It is commit `cfafd38`, which hands off release
-2.0's layout with new parasitics and timing models: from `git clone --depth
-1` of it, `make signoff` rebuilt the final DEF byte for byte (MD5
-`72fc0ad3d5cccfe1281d698132328c36`), gave SIGNOFF PASS (28 checks passed, the others not
-applicable) and passed the project's checks, `signoff run
-signoff/saltpan_vrc.toml --release` gave SIGNOFF PASS (29 checks passed, the record 18 of 18), and
-`make handoff` wrote and read back every view and passed the model check at
-SS, TT and FF (run `020-release-2.1`). The GDS, LEF, netlists and
-constraints are release 2.0's. The integration notes list what changes for
-the chip and the open items ([doc/integration.rst](doc/integration.rst)).
-The layout figures below come from run `018`, whose layout this is, unless
-another run is named.
+Main is work in progress toward release 3.0: the 1.6 GHz grade (`clk` at
+625 ps, the specification's Speed grades) on one new layout that also signs
+off at 1.5 GHz, pin-compatible with release 2.1. Release 2.1 (commit
+`cfafd38`) is the signed-off release, at 1.5 GHz only, and the table below
+gives its figures.
+
+The RTL is release 2.1's. Timed at 625 ps, release 2.1's final database
+missed setup by 19.6 ps at SS on 169 endpoints, all of them logic depth on
+cells sized for 667 ps (run `021`), so the layout is built again at 625 ps
+with the RTL unchanged. The first such layouts meet every timing check at
+625 ps in sign-off (run `022`). The 1.6 GHz configuration cannot pass its
+bench: the locked bench's ahb run never ends at 625 ps, where `hclk` is
+exactly four core periods, so that run, its gate simulations and the
+coverage and mutant checks of the 1.6 GHz configuration stand in
+`tb/pending`. The same run passes at 624 ps on the RTL and the final
+netlist (`make ahb-624`), and at 667 ps in the 1.5 GHz configuration.
+`signoff/pending` is empty.
+
+Release 2.1 was signed off from `git clone --depth 1` of `cfafd38`: `make
+signoff` rebuilt the final DEF byte for byte (MD5
+`72fc0ad3d5cccfe1281d698132328c36`), gave SIGNOFF PASS (28 checks passed,
+the others not applicable) and passed the project's checks, `signoff run
+signoff/saltpan_vrc.toml --release` gave SIGNOFF PASS (29 checks passed,
+the record 18 of 18), and `make handoff` wrote and read back every view and
+passed the model check at SS, TT and FF (run `020-release-2.1`). The
+commits of releases 1.0 to 2.1 have no `signoff/saltpan_vrc_1g6.toml` and no
+copy of the 1.6 GHz grade's locked limits, so the sign-off command's lock
+check fails on them today; they still build from their commits, and their
+records stand. The integration notes list what changes for the chip and
+the open items ([doc/integration.rst](doc/integration.rst)). The layout
+figures below are release 2.1's, from run `018`, whose layout it hands off,
+unless another run is named.
 
 The design is release 1.2's delivered RTL, with the PENDING change folded
 into `rtl/`, and clock gates on the registers that held their value:
@@ -58,9 +79,9 @@ of both RTLs in every cycle of every bench run (`tests/lockstep`), and every
 other register is proved equal to release 1.2's register by register
 (`tests/equivalence`). The equivalence proof of the RTL as it is ends
 INCONCLUSIVE, because the two copy enable registers have no partner, and
-stays a listed miss. Standard-cell
-power fell from 50.65 mW to 37.05 mW. `signoff/pending` and `tb/pending`
-are empty.
+stays a listed miss. Release 3.0 changes no RTL, so these checks stand for
+it unchanged. Standard-cell power fell from 50.65 mW to 37.05 mW in release
+2.0.
 
 | Target (requirements) | Required | Measured | Run |
 |---|---|---|---|
@@ -118,20 +139,25 @@ It runs the model's unit test and checks the committed vectors, the latency
 and four-state checks on the RTL, the lockstep check of the RTL against
 release 1.2's in every bench run and its self-test on a faulty copy, the
 property proof of the tap copies and its faulty copies, the sign-off
-command's lock, design, bench, mutants and coverage checks, and the
-lane-count checks. It builds the layout at full size from the checkout
+command's lock, design, bench, mutants and coverage checks at 667 ps and its
+lock, design and bench checks at 625 ps, and the lane-count checks. It builds the layout at full size from the checkout
 alone, through placement, clock trees and detailed routing to the final
 database, which fails on a router violation, an unrouted net or a negative
 slack that `signoff/pending` does not list. The floorplan, keep-out and
 scan-chain checks and the early constraint check run on the final DEF, the
-scan check shifts through every chain of the final netlist, that netlist is
+two grades' constraints are compared (`make grade-check`, with a self-test
+on a copy whose pixel budget differs), the scan check shifts through every
+chain of the final netlist, the bench's ahb run passes at 624 ps on the RTL
+and the final netlist (`make ahb-624`), that netlist is
 proved equal to the RTL, and the RTL is proved equal to release 1.2's
 register by register (`tests/equivalence`). Its time is given in
 [tools/README.rst](tools/README.rst).
 
 `make signoff` builds the layout to GDS from a clean checkout, runs the
-whole `signoff` command with `--record`, which rewrites `runs/signoff.csv`,
-and runs the project's checks on the final design. It runs outside CI and
+whole `signoff` command with `--record` on both configurations,
+`signoff/saltpan_vrc.toml` (1.5 GHz) and `signoff/saltpan_vrc_1g6.toml`
+(1.6 GHz), which rewrites `runs/signoff.csv`, and runs the project's checks
+on the final design at 625 ps. It runs outside CI and
 took 48 minutes in run `018`.
 
 The hand-off views are built from the final database into
@@ -139,7 +165,7 @@ The hand-off views are built from the final database into
 
 | Target | Views |
 |---|---|
-| `make handoff` | `saltpan_vrc.gds` (merged with the SRAMs' LEF abstracts), `saltpan_vrc.lef`, `saltpan_vrc_SS.lib`, `saltpan_vrc_TT.lib`, `saltpan_vrc_FF.lib`, `saltpan_vrc.v`, `saltpan_vrc_physical.v`, `saltpan_vrc_SS.spef`, `saltpan_vrc_TT.spef`, `saltpan_vrc_FF.spef` (sign-off's extraction), `func.sdc`, `shift.sdc`; each is read back, each model is timed against the flat design at its corner (`make model-check`), and the target fails on a missing or unreadable view or a model that disagrees |
+| `make handoff` | `saltpan_vrc.gds` (merged with the SRAMs' LEF abstracts), `saltpan_vrc.lef`, `saltpan_vrc_SS.lib`, `saltpan_vrc_TT.lib`, `saltpan_vrc_FF.lib`, `saltpan_vrc.v`, `saltpan_vrc_physical.v`, `saltpan_vrc_SS.spef`, `saltpan_vrc_TT.spef`, `saltpan_vrc_FF.spef` (sign-off's extraction), `func.sdc` (1.5 GHz), `func_1g6.sdc` (1.6 GHz), `shift.sdc`; each is read back, each model is timed against the flat design at its corner under both grades' constraints (`make model-check`), its `clk` minimum period held to the grade's period, and the target fails on a missing or unreadable view or a model that disagrees |
 | `make stage-report` | `stage_table.txt` (every arithmetic stage at SS) and `fanout_table.txt` (datapath register fanout) |
 
 `make checks-selftest` shows each project check failing on a faulty input.
