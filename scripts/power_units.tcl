@@ -6,7 +6,8 @@ set started [clock milliseconds]
 set header {instance cell internal_w switching_w leakage_w total_w}
 set parts {internal switching leakage total}
 set classes_shown {{clock buffers} {clock gates} flops {other logic}}
-set kinds [concat $classes_shown macro]
+set kinds [concat $classes_shown {{spare flops} {spare logic}} macro]
+set spares "Spare cells"
 set flavours {L LVT R RVT SL SLVT}
 set library_groups {AO INVBUF OA SEQ SIMPLE}
 set single [expr {2.0 ** -24}]
@@ -623,6 +624,9 @@ while {$depth} {
 }
 
 # Class the cells as the sign-off groups them
+# Spare cells for metal-only ECOs (instances spare_*) form a unit and classes
+# of their own.
+set shares {}
 foreach kind $kinds {
   set class_count($kind) 0
 }
@@ -630,6 +634,9 @@ foreach name $instance_names {
   set cell $instance_cell($name)
   if {$cell_macro($cell)} {
     set class($name) macro
+  } elseif {[string match spare_* $name]} {
+    set class($name) [expr {$cell_sequential($cell) ? "spare flops" : "spare logic"}]
+    dict set shares $name [dict create $spares 1.0]
   } elseif {[info exists clock_cell($name)]} {
     set class($name) [expr {$cell_gate($cell) ? "clock gates" : "clock buffers"}]
   } elseif {$cell_sequential($cell) && !$cell_gate($cell)} {
@@ -642,7 +649,6 @@ foreach name $instance_names {
 progress [join [lmap kind $kinds {string cat $class_count($kind) " " $kind}] ", "]
 
 # Name the unit of each register and check its clock
-set shares {}
 set unnamed {}
 set wrong {}
 foreach name $instance_names {
@@ -1006,8 +1012,8 @@ proc compare {label kinds index figure_name {extra 0.0}} {
 }
 
 compare "clock buffers and clock gates" {{clock buffers} {clock gates}} 3 clock_power_mw
-compare "flops" {flops} 3 sequential_power_mw
-compare "other logic" {{other logic}} 3 combinational_power_mw
+compare "flops and spare flops" {flops {spare flops}} 3 sequential_power_mw
+compare "other logic and spare logic" {{other logic} {spare logic}} 3 combinational_power_mw
 compare "SRAM macros and static estimate" {macro} 3 macro_power_mw $estimate
 foreach part [lrange $parts 0 2] index {0 1 2} {
   compare "all $part" $kinds $index ${part}_power_mw
