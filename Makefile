@@ -145,19 +145,27 @@ ci: model latency xcheck lockstep lockstep-selftest copy-proof
 
 # Sign-off from a clean checkout: layout to GDS, the sign-off command and the
 # project's checks on the final design
-# Both grades run one after the other, since each takes most of the memory; the
-# project's layout checks run at 625 ps on the 1.6 GHz run's extraction.
+# Both grades run side by side on four threads each (one whole run, with other
+# jobs beside it, kept the machine under 19 GB), and each --record rewrites its
+# own rows of runs/signoff.csv, which must then hold both. The project's layout
+# checks run at 625 ps on the 1.6 GHz run's extraction.
 SIGNOFF_OUT := build/signoff/saltpan_vrc
 SIGNOFF_OUT_1G6 := build/signoff/saltpan_vrc_1g6
 FINAL_CELLS := build/checks/scan/cells.v tests/models/asap7_cells.v tests/models/asap7_scan_cells.v
 signoff: synth finish
-	@failed=""; \
+	@mkdir -p build/logs; failed=""; \
+	signoff run signoff/saltpan_vrc_1g6.toml -j 4 --record --out $(SIGNOFF_OUT_1G6) > build/logs/signoff_1g6.log 2>&1 & fast=$$!; \
 	signoff run signoff/saltpan_vrc.toml -j 4 --record --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
-	signoff run signoff/saltpan_vrc_1g6.toml -j 4 --record --out $(SIGNOFF_OUT_1G6) || failed="$$failed signoff-1g6"; \
+	wait $$fast || failed="$$failed signoff-1g6"; \
+	cat build/logs/signoff_1g6.log; \
+	for name in saltpan_vrc saltpan_vrc_1g6; do \
+		grep -q "^$$name," runs/signoff.csv || { echo "signoff: runs/signoff.csv has no row of $$name"; failed="$$failed record-$$name"; }; \
+	done; \
 	$(MAKE) check-floorplan-final || failed="$$failed floorplan"; \
 	$(MAKE) grade-check-selftest || failed="$$failed grades"; \
 	$(MAKE) layout-checks CHECK_STAGE=6_final CHECK_SPEF=$(SIGNOFF_OUT_1G6)/parasitics/SS.spef || failed="$$failed layout-checks"; \
 	tclsh tests/latency/check_latency.tcl -netlist $(LAYOUT_RESULTS)/6_final.v $(addprefix -cells ,$(FINAL_CELLS)) || failed="$$failed latency"; \
+	$(MAKE) ahb-624 || failed="$$failed ahb"; \
 	$(MAKE) xcheck || failed="$$failed xcheck"; \
 	$(MAKE) lockstep || failed="$$failed lockstep"; \
 	$(MAKE) copy-proof || failed="$$failed copy-proof"; \
