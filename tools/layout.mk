@@ -53,7 +53,7 @@ endef
 # Drop a stage's result when one of its hooks changed, so that the flow redoes
 # that stage and those after it
 $(eval $(call section_stamp,floorplan,,Clock tree,flow/floorplan.tcl flow/scan_swap.tcl))
-$(eval $(call content_stamp,pins,flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl))
+$(eval $(call content_stamp,pins,flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/spares.tcl flow/pdn.tcl))
 $(eval $(call content_stamp,place,flow/scan_stitch.tcl))
 $(eval $(call content_stamp,repair,flow/repair_placed.tcl))
 
@@ -79,7 +79,7 @@ $(LAYOUT_RESULTS)/repair.stamp: $(STAMP_DIR)/repair.sha
 
 $(eval $(call section_stamp,cts,Clock tree,Global routing,flow/cts_setup.tcl flow/cts_repair.tcl flow/report_corners.tcl))
 $(eval $(call section_stamp,grt,Global routing,Detailed routing,flow/grt_setup.tcl flow/grt_report.tcl))
-$(eval $(call section_stamp,droute,Detailed routing,Finishing,flow/route_repair.tcl constraints/shift.sdc))
+$(eval $(call section_stamp,droute,Detailed routing,Finishing,flow/decaps.tcl flow/route_repair.tcl constraints/shift.sdc))
 $(eval $(call section_stamp,finish,Finishing,,flow/layer_rc.tcl flow/report_final.tcl))
 
 $(LAYOUT_RESULTS)/cts.stamp: $(STAMP_DIR)/cts.sha
