@@ -68,10 +68,12 @@ export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_report.tcl
 
 # Detailed routing
+# Decaps go in fixed after the global-route repair, so the router sees them.
 # Timing is repaired on the extracted wires before the fillers go in. Fillers only:
 # decap cells placed after routing can break spacing to the wires. The platform
 # adds every Vt's decaps to this list after the design's settings, so it is
 # overridden here.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decaps.tcl
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/route_repair.tcl
 export SHIFT_SDC        = $(PROJECT_DIR)/constraints/shift.sdc
 override export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL

@@ -13,20 +13,35 @@ foreach corner $::env(CORNERS) {
     puts $channel [format "%s %s total_negative_slack %.1f" $corner $check $total]
   }
 }
+
+# Count the logic cells apart from the spare cells and decaps
 set cells 0
 set cell_area 0.0
+set spare_cells 0
+set spare_area 0.0
+set decap_cells 0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* [$master getName]]} {
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[string match DECAP* [$master getName]]} {
+    incr decap_cells
+  } elseif {[$master isBlock] || [$master isFiller] || [string match TAPCELL* [$master getName]]} {
     continue
+  } elseif {[string match spare_* [$inst getName]]} {
+    incr spare_cells
+    set spare_area [expr {$spare_area + $area}]
+  } else {
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
   }
-  incr cells
-  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
 puts $channel "cells $cells"
 puts $channel [format "cell_area_um2 %.1f" $cell_area]
+puts $channel "spare_cells $spare_cells"
+puts $channel [format "spare_area_um2 %.1f" $spare_area]
+puts $channel "decap_cells $decap_cells"
 close $channel
 
 # Print the same with the skew and the worst paths

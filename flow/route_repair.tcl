@@ -27,6 +27,17 @@ foreach net [$block getNets] {
   }
 }
 
+# Record the decaps' places
+# The decaps went in fixed before detailed routing, and the wires run around them.
+set decaps_before {}
+foreach inst [$block getInsts] {
+  if {[string match DECAP* [[$inst getMaster] getName]]} {
+    dict set decaps_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+      [$inst getOrient] [$inst getPlacementStatus]]
+  }
+}
+puts "Route repair: [dict size $decaps_before] decaps recorded"
+
 # Find the corners where a check misses
 proc misses {sides} {
   set missed 0
@@ -64,6 +75,21 @@ if {[misses {-min}] > 0} {
 detailed_placement
 check_placement
 global_connect
+
+# Stop if the repair moved or removed a decap
+set decap_faults {}
+dict for {name place} $decaps_before {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend decap_faults "$name removed"
+  } elseif {[list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]] ne $place} {
+    lappend decap_faults "$name from [lrange $place 1 4] to [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]"
+  }
+}
+if {[llength $decap_faults] > 0} {
+  utl::error FLW 952 "The repair moved or removed [llength $decap_faults] decaps: [lrange $decap_faults 0 4]"
+}
+puts "Route repair: all [dict size $decaps_before] decaps in place"
 
 # Drop the wires of every net whose pins changed or moved
 set touched {}

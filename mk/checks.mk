@@ -15,7 +15,7 @@ check_scan = FLOW_HOME=$(FLOW_HOME) tclsh $(CURDIR)/tests/scan/check_scan.tcl -n
 check_floorplan = FLOW_HOME=$(FLOW_HOME) CHECK_DEF=$(1) CHECK_FINAL=$(2) CHECK_CONFIG=$(CURDIR)/flow/config.mk \
 	openroad -no_splash -exit $(CURDIR)/scripts/check_floorplan.tcl
 
-.PHONY: check-floorplan check-floorplan-final check-fanout check-stage-balance check-vt check-scan layout-checks worst-paths coverage checks-selftest
+.PHONY: check-floorplan check-floorplan-final check-fanout check-stage-balance check-vt check-scan decap-figures layout-checks worst-paths coverage checks-selftest
 
 check-floorplan:
 	$(call check_floorplan,$(LAYOUT_RESULTS)/3_place.def,0)
@@ -35,6 +35,10 @@ check-vt:
 
 check-scan:
 	$(call check_scan,$(CHECK_NETLIST),$(CHECK_WORK)/scan)
+
+# Capacitance and leakage of the final DEF's decaps, simulated from the kit's netlists
+decap-figures:
+	tclsh scripts/decap_figures.tcl -def $(LAYOUT_WORK)/final.def -work $(CHECK_WORK)/decaps
 
 # Run every layout check and report each verdict
 layout-checks:

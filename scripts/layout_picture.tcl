@@ -32,6 +32,21 @@ if {[info exists ::env(PICTURE_HEATMAP)] && $::env(PICTURE_HEATMAP) ne ""} {
   puts "Picture: heat map $::env(PICTURE_HEATMAP)"
 }
 
+# Highlight the instances that match each pattern of PICTURE_HIGHLIGHT, one color a pattern
+# Wires and fill are hidden then, so that the cells stand out.
+if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  set group 0
+  foreach pattern $::env(PICTURE_HIGHLIGHT) {
+    select -type Inst -name $pattern -highlight $group
+    puts "Picture: $pattern in highlight group $group"
+    incr group 3
+  }
+  gui::clear_selections
+}
+
 # Save the die at 1,600 pixels across, or at PICTURE_WIDTH
 set die [[ord::get_db_block] getDieArea]
 set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \

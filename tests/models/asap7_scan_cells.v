@@ -89,6 +89,12 @@ module SDFHx4_ASAP7_75t_SL (QN, D, SE, SI, CLK);
   scan_flop_model u_flop (.QN(QN), .D(D), .SE(SE), .SI(SI), .CLK(CLK));
 endmodule
 
+module DFFHQNx1_ASAP7_75t_L (QN, D, CLK);
+  output QN;
+  input  D, CLK;
+  scan_flop_model u_flop (.QN(QN), .D(D), .SE(1'b0), .SI(1'b0), .CLK(CLK));
+endmodule
+
 module DFFASRHQNx1_ASAP7_75t_L (QN, D, RESETN, SETN, CLK);
   output QN;
   input  D, RESETN, SETN, CLK;
