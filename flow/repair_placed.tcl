@@ -3,8 +3,8 @@
 # Buffer the inputs that meet logic
 # Sign-off wants a buffer or inverter between each port and the logic. The port
 # buffering before placement leaves out hresetn and test_mode, and the setup
-# repair before this step takes out a few voxel input buffers (run 021). Each new
-# buffer goes at its port, and legalization moves it onto the nearest free site.
+# repair before this step takes out a few voxel input buffers (run 022). The
+# repair places each new buffer near its loads.
 set block [ord::get_db_block]
 set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
 set buffered 0
@@ -20,10 +20,7 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {$logic} {
-    lassign [$bterm getFirstPinLocation] found x y
-    set dbu [$block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] -buffer_name port_buffer \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] -buffer_name port_buffer
     incr buffered
   }
 }
