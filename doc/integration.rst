@@ -352,6 +352,102 @@ The release record gives the split by unit and by cell class.
 A static estimate of 3 mW for each SRAM (36 mW) comes on top. Every figure
 is an estimate, since the SRAMs are abstract models.
 
+Spare cells and decaps
+----------------------
+
+The layout carries spare cells for metal-only ECOs. They are placed and
+fixed after the taps, before the logic is placed, in 96 groups on a 21.6 um
+grid of 12 columns and 8 rows. Each group is aimed at the middle of its
+grid square. A group whose square lies over a memory, its halo, a blockage
+or the keep-out stands in the nearest free spot, which over a memory is its
+pin channel. Every point of the core outside the keep-out lies within
+28.8 um (Manhattan) of a group, and the flow stops if it does not (28.46 um
+in run ``023-spares-and-decaps``, at the south-west corner of the south
+slice tier). A group is 4.212 x 0.54 um, two rows high, and holds 20 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per group
+     - Inputs tied to
+   * - ``INVx2_ASAP7_75t_L``
+     - 2
+     - low
+   * - ``INVx2_ASAP7_75t_SL``
+     - 1
+     - low
+   * - ``BUFx2_ASAP7_75t_L``, ``BUFx4f_ASAP7_75t_L``
+     - 1 each
+     - low
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - low
+   * - ``NAND2x1_ASAP7_75t_SL``
+     - 1
+     - low
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - high
+   * - ``AOI21x1_ASAP7_75t_L``, ``AOI22x1_ASAP7_75t_L``
+     - 1 each
+     - low
+   * - ``OAI21x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``
+     - 1 each
+     - high
+   * - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - low
+   * - ``OA22x2_ASAP7_75t_L``
+     - 1
+     - high
+   * - ``DFFHQNx1_ASAP7_75t_L``
+     - 2
+     - D low, CLK on ``clk``
+   * - ``TIEHIx1_ASAP7_75t_L``, ``TIELOx1_ASAP7_75t_L``
+     - 1 each
+     - the group's constants
+
+The kit has no 2-input mux, so an ECO builds one from the AO22 and an
+inverter. A gate's inputs are tied to the level that turns off its series
+stack, which keeps its leakage lowest. The Vt cannot change in a metal-only
+ECO, so the logic is LVT, as most of the design, with one SLVT inverter and
+NAND2 a group for a fix on a critical path.
+
+Every spare cell is named ``spare_gII_JJ_KIND_N``, with II the column and
+JJ the row of its group, and its tie nets ``spare_gII_JJ_high`` and
+``spare_gII_JJ_low``. Outputs are left open. To use a cell, take its inputs
+off the tie nets and connect them and its output. The spare flops hang on
+the ``clk`` tree, which the tree builder balances to them, so an ECO
+reconnects only D and QN. They are not scan flops and stand in no chain, so
+a register that an ECO adds is not scanned. The gates and tie cells carry
+dont_touch, and the flops do not, because a dont_touch flop stops the tree
+builder.
+
+Decaps are placed and fixed after the global-route repair, before detailed
+routing, so the router routes around them. They go into three kinds of
+region:
+
+- a window around each clock-tree root (the tree builder's ``clkbuf_0_*``
+  buffers) and each clock gate, 2.16 um to either side and 8 rows up and
+  down
+- a strip 1.62 um wide along each memory's pin edge, outside its halo, over
+  the edge's whole height
+- the densest arithmetic, found in bins of 10.8 um in which at least half
+  of the registers belong to the convolver or compositor lanes, of which
+  the eighth with the highest cell density are taken
+
+In every region each free run of sites takes decaps over at most two thirds
+of its length, centered, so that a third or more of the run stays free,
+split between its two ends, for the post-route repair's resized cells and
+hold buffers. The post-route
+repair stops with FLW-0952 if a decap has moved or gone. Fillers fill what
+is left. The kit's Liberty and LEF give no decap capacitance or leakage,
+so ``make decap-figures`` simulates each master from the kit's netlist in
+ngspice at TT, 0.7 V and 25 C. Run ``023-spares-and-decaps`` placed 10,168
+decaps with 14.6 pF and 82 nW of leakage, and its post-route repair then
+placed 491 hold buffers and resized 355 cells without moving a decap.
+
 Timing models and constraints
 -----------------------------
 

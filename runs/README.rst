@@ -222,3 +222,25 @@ instance count adds taps and the twelve SRAMs.
      - not routed again
      - 77,441
      - 12,095
+   * - ``022-layout-at-625ps``
+     - the layout built again at 625 ps with release 2.1's RTL and flow,
+       and the data inputs buffered after placement; whole sign-off of the
+       1.6 GHz configuration on the third of three layouts
+     - +7.1 (sign-off)
+     - 0
+     - +8.7 at FF (sign-off, both modes)
+     - not reported
+     - 0 router violations
+     - 78,337
+     - 12,139
+   * - ``023-spares-and-decaps``
+     - spare cells placed before the logic and decaps before detailed
+       routing; nine sign-off checks on the third of three layouts, and a
+       fourth with the port buffers at their ports
+     - +18.3 (sign-off); -8.8 (flow, fourth layout)
+     - 0
+     - +8.7 at FF (sign-off, both modes)
+     - not reported
+     - 0 router violations
+     - 78,752 and 1,920 spare cells
+     - 12,188
