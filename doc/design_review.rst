@@ -309,7 +309,7 @@ under ``tests/``.
      - Decaps are placed and fixed after the last repair before detailed
        routing, by a stated rule that leaves a share of free sites in each
        decap region, and the post-route repair fails if a decap has moved.
-     - Run ``022``, the post-route repair's check in ``flow/route_repair.tcl``
+     - Run ``023``, the post-route repair's check in ``flow/route_repair.tcl``
    * - 30
      - Five ``set_max_delay`` bounds of one core period are written as
        667 ps, so constraints that differ in the clock alone keep them at
@@ -331,5 +331,8 @@ under ``tests/``.
        1.5 GHz configuration alone, the hand-off checks the SS model's
        minimum period against the measured one, and the README and
        integration notes say that the grade is not signed off, with its
-       best period.
-     - Run ``022`` and the release record
+       best period. Setup closed at 625 ps, and what stays open is the
+       locked bench's ahb run, which cannot end at 625 ps, with the checks
+       that need it. That takes the same course.
+     - Runs ``022`` to ``024``, ``tb/pending``, ``make ahb-624``, the
+       model check's bound on the ``clk`` minimum period

@@ -4,18 +4,20 @@ Saltpan-VRC integration
 Saltpan-VRC reaches you as one hard block, ``saltpan_vrc``, in ASAP7. It
 takes four voxels per ``clk`` cycle from the volume store on its west edge,
 sends finished rays to the warp unit on its east edge, and is programmed
-over an AHB-Lite slave on its south edge. Inside it holds about 77,000
-standard cells and twelve 256 x 128 SRAMs (77,441 cells and 12
-SRAMs in run ``018-release-2.0``). This guide gives what you need to place
+over an AHB-Lite slave on its south edge. Inside it holds about 81,000
+standard cells and twelve 256 x 128 SRAMs (80,672 cells, 1,920 of them
+spare cells, and 12 SRAMs in run ``024-release-3.0``). This guide gives
+what you need to place
 the block, connect it, time it and bring it up. The port behaviour and the
 register map are in the Saltpan-VRC interface, the arithmetic in the
 Saltpan-VRC specification.
 
 Every measured figure below names the run that produced it, as listed in
 the table of runs, and every rule value names the document that sets it.
-The block is signed off: in run ``018-release-2.0`` the whole sign-off run
-and the release run gave SIGNOFF PASS, and the project's checks passed on
-the final design.
+Release 3.0 is signed off in its 1.5 GHz grade: in run ``024-release-3.0``
+the whole sign-off run and the release run gave SIGNOFF PASS, and the
+project's checks passed on the final design. Its 1.6 GHz grade is not
+signed off (see Speed grades).
 
 Outline and keep-out
 --------------------
@@ -52,10 +54,10 @@ M1 to M7 inside the square, and must leave M8 and M9 to the block's mesh.
 Runs ``004-tier-merge-and-routing`` to ``006-row-under-keep-out`` were built
 with a keep-out of 34.56 um at the core's corner. From run
 ``007-keep-out-at-die-corner`` on, the floorplan blocks the whole square of
-35.424 um from the die's corner, and in run ``018-release-2.0`` the
+35.424 um from the die's corner, and in run ``024-release-3.0`` the
 floorplan check found no cell, pin or M1 to M7 shape in it on the final DEF.
 
-.. image:: ../runs/images/017-routed.png
+.. image:: ../runs/images/024-routed.png
    :width: 600
 
 The picture is the routed layout of release 2.0 (run ``017``, whose final
@@ -136,9 +138,10 @@ Speed grades
 ^^^^^^^^^^^^
 
 Release 3.0 adds a 1.6 GHz grade on the same die, with ``clk`` at 625 ps.
-It is in progress and not signed off: release 2.1 (commit ``cfafd38``) is
-the signed-off release, at 1.5 GHz only. The two grades differ in the core
-period and in the bounds of one core period, and in nothing else:
+Its timing, power and layout checks pass, but it is not signed off,
+because the locked bench's ``ahb`` run cannot end at 625 ps (see Changes in
+release 3.0). The 1.5 GHz grade is signed off. The two grades differ in the
+core period and in the bounds of one core period, and in nothing else:
 
 .. list-table::
    :header-rows: 1
@@ -163,7 +166,9 @@ period and in the bounds of one core period, and in nothing else:
      - the same
 
 The block's ``constraints/func.sdc`` takes the period from the variable
-``CORE_PERIOD_PS`` (667 or 625) and fails without it.
+``CORE_PERIOD_PS`` (667 or 625) and fails without it. ``make handoff``
+writes each grade's file with its period in place: ``func.sdc`` for
+1.5 GHz and ``func_1g6.sdc`` for 1.6 GHz.
 
 ``clk`` and ``hclk`` are asynchronous to each other, and you need not
 relate them. The only crossing is the register file's four-phase handshake,
@@ -177,10 +182,11 @@ The test clock mux selects ``clk`` for the fabric half when ``test_mode`` is
 ``test_mode`` can cut an ``hclk`` pulse short. Change ``test_mode`` only
 while both resets are asserted.
 
-The ``clk`` tree of run ``018-release-2.0`` reaches the registers at a
-mean of 290.5 ps after the ``clk`` pin at SS, with 21.9 ps of skew, 5.0 ps
-of skew among the registers on port paths and a worst clock-pin slew of
-35.7 ps at TT. It has 1,602 buffers and 225 clock gates. The memories hang
+The ``clk`` tree of run ``024-release-3.0`` reaches the registers at a
+mean of 266.8 ps after the ``clk`` pin at SS, with 32.7 ps of skew and
+18.0 ps of skew among the registers on port paths. It has 930 buffers and
+225 clock gates, and clocks the 192 spare flops too (release 2.1: 290.5 ps,
+21.9 ps of skew, 1,602 buffers). The memories hang
 on the register tree behind their clock gates, and the accumulator
 memories' gates two buffers above the leaves, so that their read data comes
 about 60 ps earlier (runs ``008-accumulator-clock-advance`` and
@@ -274,7 +280,7 @@ once. Hold both high while you shift.
      - constraints of the ``shift`` mode
 
 The scan check traced every chain and shifted through it on the final
-netlist of run ``018-release-2.0``.
+netlist of run ``024-release-3.0``. The spare flops stand in no chain.
 
 In the RTL, ``scan_out`` is tied to 0. The chains exist only in the layout's
 netlist, so simulate scan on that netlist.
@@ -308,14 +314,16 @@ grid is:
      - 1.6 um at 21.6 um
 
 Connect your grid to every M9 strap. The block's own static drop in run
-``018-release-2.0`` is 0.82% on VDD (5.73 mV) and 0.86% on VSS (5.99 mV),
+``024-release-3.0`` is 1.36% on VDD (9.49 mV) and 1.27% on VSS (8.86 mV)
+at 625 ps, and 1.28% and 1.19% at 667 ps,
 against the specification's limit of 3% for each rail. That analysis fed
 each net at its M9 pins as an ideal source. The drop of your grid up to
 those straps adds to the block's own, so you must budget the two together, for each rail.
 
-Power on the workload is 87.9 mW at TT (run ``018-release-2.0``), of
-which the SRAM models and their static estimate give 50.8 mW. Release 1.2
-drew 101.5 mW on the same workload (run ``014-release-1.2``):
+Power on the workload at TT is 88.0 mW at 667 ps and 90.9 mW at 625 ps
+(run ``024-release-3.0``), of which the SRAM models and their static
+estimate give 50.8 and 51.5 mW. Release 2.0 and 2.1 drew 87.9 mW at
+667 ps, and release 1.2 101.5 mW (run ``014-release-1.2``):
 
 .. list-table::
    :header-rows: 1
@@ -323,31 +331,52 @@ drew 101.5 mW on the same workload (run ``014-release-1.2``):
    * - Figure (mW)
      - Release 1.2
      - Release 2.0
+     - Release 3.0, 667 ps
+     - Release 3.0, 625 ps
    * - Internal
      - 48.06
      - 37.09
+     - 37.15
+     - 39.33
    * - Switching
      - 15.60
      - 12.94
+     - 12.98
+     - 13.74
    * - Leakage
      - 1.81
      - 1.83
+     - 1.87
+     - 1.87
    * - Clock (tree buffers and gates)
      - 11.36
      - 8.77
-   * - Sequential (flops)
+     - 8.03
+     - 8.54
+   * - Sequential (flops, spare flops included)
      - 28.77
      - 18.22
+     - 18.55
+     - 19.68
    * - Combinational
      - 10.52
      - 10.06
+     - 10.60
+     - 11.18
    * - Macro (SRAM models and static estimate)
      - 50.82
      - 50.81
+     - 50.81
+     - 51.55
    * - Total
      - 101.47
      - 87.86
+     - 88.00
+     - 90.94
 
+The spare flops draw 0.35 mW at 667 ps and 0.38 mW at 625 ps in their
+clock pins, and the other spare cells 2.6 uW of leakage. Sign-off counts no
+power for the decaps, which have no Liberty.
 The release record gives the split by unit and by cell class.
 A static estimate of 3 mW for each SRAM (36 mW) comes on top. Every figure
 is an estimate, since the SRAMs are abstract models.
@@ -520,17 +549,19 @@ An input budget of 300 ps means that your logic may take 300 ps from the
 block's mean register clock arrival to the block's pin. An output budget of
 267 ps means that the block leaves your logic 267 ps from its pin to the
 next mean arrival. Clock your neighbouring registers at about the block's
-mean register arrival, 290 ps after the ``clk`` pin at SS (run
-``018-release-2.0``; 317 ps in release 1.2), to get those budgets. The Liberty arcs count from
+mean register arrival, 267 ps after the ``clk`` pin at SS (run
+``024-release-3.0``; 290 ps in release 2.1, 317 ps in release 1.2), to get
+those budgets. The Liberty arcs count from
 the ``clk`` pin and include the block's tree. ``rst_n`` and ``hresetn`` are
-asynchronous, bounded to 667 ps from the pin with no hold check. In the
-functional mode ``test_mode`` and ``scan_en`` are held at 0, and the scan
-ports are bounded to 667 ps without a clock.
+asynchronous, bounded to one core period from the pin with no hold check.
+In the functional mode ``test_mode`` and ``scan_en`` are held at 0, and the
+scan ports are bounded to one core period without a clock.
 
-Run ``018-release-2.0`` met setup with +22.4 ps at SS, +123.4 ps at TT
-and +175.8 ps at FF in the functional mode, and +7,075 ps at SS in the
-``shift`` mode. Hold was met with +23.6, +15.6 and +9.0 ps at SS, TT and FF
-in both modes.
+Run ``024-release-3.0`` met setup with +60.3 ps at SS, +138.6 ps at TT and
++176.3 ps at FF at 667 ps, and with +18.3, +96.6 and +134.3 ps at 625 ps,
+in the functional mode, and with +7,121 ps at SS in the ``shift`` mode.
+Hold was met with +24.6, +15.0 and +8.7 ps at SS, TT and FF in both modes
+and both grades.
 
 Hand-off views
 --------------
@@ -763,6 +794,72 @@ The models changed in these ways, for a 20 ps input edge
 - Pin capacitances. 288 pins changed with the port nets' wires, by at
   most 3.7 fF (``vox_data[41]``, 21.0 fF).
 
+Changes in release 3.0
+----------------------
+
+Release 3.0 is a new layout of release 2.1's RTL, built at 625 ps, which
+serves both grades. The function is release 2.1's cycle for cycle, with
+the latency of 23 cycles, and the outline, keep-out, pins, pin order and
+port budgets are unchanged. The RTL, the tests of its function and the
+proofs against release 1.2 are release 2.1's (run ``024-release-3.0``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 3.0 against 2.1
+   * - LEF abstract
+     - Byte for byte release 2.1's: the same outline, pins, pin order and
+       obstructions
+   * - GDS, DEF, netlists, SPEF
+     - New layout, with spare cells and decaps (see Spare cells and decaps)
+   * - Liberty models
+     - New, with the same pins; every arc moves with the new layout, as
+       below
+   * - Constraints
+     - ``func.sdc`` for 1.5 GHz, equal to release 2.1's as the timer reads
+       them, and the new ``func_1g6.sdc`` for 1.6 GHz; ``shift.sdc``
+       unchanged
+
+The models changed in these ways, for a 20 ps input edge
+(``scripts/compare_liberty.tcl`` on release 2.1's and 3.0's models):
+
+- Minimum period. ``clk`` fell from 644.7 to 604.1 ps at SS (543.2 to
+  514.2 ps at TT, 490.3 to 466.9 ps at FF), and ``hclk`` from 497.3 to
+  458.1 ps at SS, because synthesis and every repair now target 625 ps.
+  The SS value is under both periods, and the model check holds it to
+  each grade's period.
+- Setup arcs. On ``clk`` the median rose by 16 to 18 ps at SS (12 ps at TT,
+  11 ps at FF), single ``vox_data`` pins by up to 69 ps, and some fell by
+  up to 25 ps. The clock reaches the registers 5 to 10 ps earlier, and the
+  input logic was synthesized and placed anew. Every port budget still
+  passes in sign-off. On ``hclk`` the median rose by about 5 ps.
+- Hold arcs. On ``clk`` the median fell by about 24 ps at SS (17 ps at TT,
+  15 ps at FF), so the block asks for less hold outside.
+- Clock-tree and clock-to-output arcs. The ``clk`` tree is 5 to 10 ps
+  shorter at SS and the clock-to-output arcs follow it (median -9 to
+  -13 ps at SS).
+- Pin capacitances. 283 pins changed with the port nets' wires.
+  ``test_mode`` fell from 25.6 to 0.7 fF, since it now meets an input
+  buffer, and single ``vox_data`` pins moved by up to 13 fF.
+- Scan ends. The stitcher orders the chains by location, so some chains
+  now start or end on a flop of the other clock: the arcs of
+  ``scan_in[9]`` to ``scan_in[12]`` and ``scan_out[10]`` to
+  ``scan_out[12]`` moved between ``clk`` and ``hclk``.
+
+Both grades were run on the final database. The 1.5 GHz configuration
+signs off. In the 1.6 GHz configuration every timing, power, layout and
+logic check passes, and the bench's ``ahb`` run does not end: the bench's
+``hclk`` is 2.5 ns, exactly four core periods at 625 ps, so each of its
+``hclk`` edges falls 42 ps after a ``clk`` edge, and the run waits for one
+between 30% and 70% of a ``clk`` cycle until its watchdog. The gate
+simulations of that run and the coverage and mutant checks of the
+configuration, which need every run to pass first, fail with it, and all
+are listed as open. The same run passes at 624 ps on the RTL and the final
+netlist, and at 667 ps in the 1.5 GHz configuration, which also measures
+coverage and mutants. The 1.6 GHz grade is therefore not signed off. Its
+timing closes at 625 ps; the model's SS minimum period is 604.1 ps.
+
 Estimates
 ---------
 
@@ -781,27 +878,32 @@ rest on estimates:
 Open items
 ----------
 
-- No sign-off item is open. Releases 1.0 to 1.2 are recorded in runs
+- The 1.6 GHz grade is not signed off. Its sign-off run ends SIGNOFF OPEN
+  on the rows of ``tb/pending`` alone: the locked bench's ``ahb`` run cannot
+  end at 625 ps, and its gate simulations and the configuration's coverage
+  and mutant checks fail with it. Its timing closes at 625 ps (+18.3 ps at
+  SS), and the model's SS minimum period of ``clk`` is 604.1 ps. The
+  1.5 GHz grade has no open item. Releases 1.0 to 1.2 are recorded in runs
   ``010-release-1.0``, ``012-release-1.1`` and ``014-release-1.2``,
-  release 2.0 in run ``018-release-2.0`` and release 2.1 in run
-  ``020-release-2.1``.
+  release 2.0 in run ``018-release-2.0``, release 2.1 in run
+  ``020-release-2.1`` and release 3.0 in run ``024-release-3.0``.
 - The proof of the RTL against release 1.2's RTL as it is ends
   INCONCLUSIVE, because the two copy enable registers have no partner.
   Every other register is proved equal with the copies loaded on every
   edge (``tests/equivalence``). The y and z tap copies and their enables
   rest on the property proof of ``tests/formal``, and every output of the
   block on the lockstep check.
-- The models give the ``vox_data`` inputs up to 12.6 ps less setup slack
-  and up to 10.5 ps more hold slack than the flat design at SS, because
-  the model lumps each input's long net into its pin capacitance (7.0 and
-  5.7 ps at FF). Their hold slack in the flat design is at least 41.1 ps at
-  SS and 19.7 ps at FF.
+- The models give the ``vox_data`` inputs up to 10.1 ps less setup slack
+  than the flat design at SS (6.3 ps at FF), because the model lumps each
+  input's long net into its pin capacitance.
 - The resets and scan ports are not compared by the model check (see
   Timing models and constraints).
-- Setup at SS closes by +22.4 ps and hold at FF by +9.0 ps (run
-  ``018-release-2.0``). The worst setup paths are the convolver products
-  from the y tap copies and the compositor's products from the accumulator
-  memories.
+- At 625 ps setup at SS closes by +18.3 ps and hold at FF by +8.7 ps (run
+  ``024-release-3.0``). The worst setup paths at SS are in the position
+  generator's line steps, the convolver products from the z tap copies
+  and the compositor's products from the accumulator memories.
+- The spare flops are not scan flops, so a register that an ECO makes of
+  one is not scanned.
 - The SRAM figures are estimates, and the SRAM layout is not part of the
   block.
 - ``ahb_htrans[0]`` and ``ahb_hwdata[31:27]`` are not read.

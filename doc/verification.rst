@@ -51,6 +51,18 @@ does.
      - Each reset alone in mid-traffic with short, long and edge-adjacent
        pulses, and an access in the first cycle after each reset ends
 
+Both speed grades run the same twelve runs, the 1.5 GHz grade at 667 ps
+(``design.json``) and the 1.6 GHz grade at 625 ps
+(``designs/saltpan_vrc_1g6.json``). At 625 ps the ``ahb`` run cannot end.
+Its 2.5 ns ``hclk`` is then exactly four core periods, so every ``hclk``
+edge falls 42 ps after a ``clk`` edge, and the run's wait for an edge
+between 30% and 70% of a ``clk`` cycle, before each COMMIT swept across a
+first beat, lasts until its watchdog. The bench resolves 1 ps, so no period
+between 624 and 625 ps exists. The run, its gate simulations and the
+1.6 GHz configuration's coverage and mutant checks stand in ``tb/pending``,
+and ``make ahb-624`` runs it at 624 ps on the RTL and the final netlist,
+where it passes, and at 625 ps on the RTL, where it must fail.
+
 Interface checks
 ^^^^^^^^^^^^^^^^
 
@@ -223,6 +235,12 @@ ones. It reads the views that ``make handoff`` wrote, so run that first.
    * - Check
      - Command
      - Faulty input that failed it
+   * - The two grades' constraints differ in the period alone
+     - ``make grade-check``
+     - A copy of ``func.sdc`` with the pixel output budget at 250 ps
+   * - The ``ahb`` run at 624 ps, beside its listed miss at 625 ps
+     - ``make ahb-624``
+     - The run at 625 ps, which must fail
    * - Latency of 23 cycles at every level with random gaps
      - ``make latency``
      - An expected latency of 22, and a log with one write moved by a cycle
@@ -256,11 +274,13 @@ ones. It reads the views that ``make handoff`` wrote, so run that first.
        GDS
    * - Each corner's timing model against the flat design, port by port
      - ``make model-check`` (in ``make handoff``)
-     - A model whose ``ahb_hsel`` setup arc is 40 ps larger
+     - A model whose ``ahb_hsel`` setup arc is 40 ps larger, and a bound of
+       500 ps on the SS model's ``clk`` minimum period, which the check
+       holds to each grade's period
    * - Datapath register fanout of at most 24
      - ``make check-fanout``
      - 30 extra loads on one register
-   * - Arithmetic stages within 133 ps
+   * - Arithmetic stages within a fifth of the period (125 ps at 625 ps)
      - ``make check-stage-balance``
      - One lane's sum registers moved to the far corner
    * - SLVT at most 35% of cells
@@ -290,7 +310,9 @@ answered with better tests: a depth with bit 4 set (the 19-slice section of
 ``level3``) and shadow writes while a set is pending (the ``ahb`` run). Two
 survivors remain, and neither can change an output. The sign-off runs on
 the locked bench and the gated RTL of release 2.0 give 29 of 30 and 19 of
-20 caught (run ``018-release-2.0``), with the same two survivors:
+20 caught (run ``018-release-2.0``), and the 1.5 GHz configuration on
+release 3.0's layout gives the same (run ``024-release-3.0``), with the same
+two survivors:
 
 - The inverted select of the reset synchronizer's test bypass, stuck at 1 at
   its second AND input, gives ``(rst_n & test_mode) | second_stage``. The
