@@ -244,3 +244,14 @@ instance count adds taps and the twelve SRAMs.
      - 0 router violations
      - 78,752 and 1,920 spare cells
      - 12,188
+   * - ``024-release-3.0``
+     - release from a shallow clone: whole sign-off of both grades with
+       ``--record``, project checks at 625 ps, hand-off views with the model
+       check under both grades, release run of the 1.5 GHz grade
+     - +18.3 at 625 ps, +60.3 at 667 ps (sign-off)
+     - 0
+     - +8.7 at FF (sign-off, both modes)
+     - not reported
+     - 0 judged markers
+     - 80,672 with 1,920 spare cells
+     - 12,406

@@ -5,17 +5,16 @@ visualization accelerator. It takes four pre-classified voxels per cycle from
 a multiresolution volume store, resamples them with a separable three-tap
 convolution at one of four resolution levels, composites the samples front
 to back into 4,096 ray accumulators, and streams the finished rays to the
-warp unit. It is one flat block, `saltpan_vrc`, in ASAP7 at 1.5 GHz, with
-twelve 256 x 128 SRAMs and 77,441 placed cells.
+warp unit. It is one flat block, `saltpan_vrc`, in ASAP7, whose one die
+serves a 1.5 GHz grade and a 1.6 GHz grade, with twelve 256 x 128 SRAMs and
+80,672 placed cells, 1,920 of them spare cells for metal-only ECOs.
 
-![Routed layout of release 2.0](runs/images/017-routed-small.png)
+![Routed layout of release 3.0](runs/images/024-routed-small.png)
 
-The picture shows the routed design of release 2.0, which release 2.1
-hands off again and whose final DEF the release runs rebuilt byte for byte
-(picture from run `017`): the slice
+The picture shows the routed design of release 3.0 (run `024`): the slice
 memories in two tiers at the west, the accumulators against the east edge
 below the keep-out at the north-east corner, and the convolver lanes
-between them.
+between them. Run `023` shows where its spare cells and decaps stand.
 
 ## Releases
 
@@ -26,6 +25,7 @@ between them.
 | 1.2 | `f67b849` | The layout and function of release 1.1, with the ECO in its own form: `rtl/`, `tb/` and the flow are release 1.0's, the RTL change and its bench runs are patches in `eco/`, and the ECO has its own sign-off configuration (runs `013-eco-form` and `014-release-1.2`) |
 | 2.0 | `adf480e` | A new implementation for power: release 1.2's function cycle for cycle, outline, pins, pin order and port budgets, with clock gates on the registers that hold their value and a new layout. 87.9 mW on the workload at TT against 101.5 mW (runs `015` to `018-release-2.0`) |
 | 2.1 | `cfafd38` | Release 2.0's layout with timing models that agree with sign-off: the SPEF is sign-off's extraction, the models are written with the timer reading each arc as its Liberty table gives it (SS minimum period of `clk` 644.7 ps against 672.0 ps), and `make handoff` checks each model against the flat design at every corner. The y and z tap copies are proved against release 1.2's by a property proof, and the project's scripts are Tcl (runs `019-timer-agreement` and `020-release-2.1`) |
+| 3.0 | `0bc6ed8` | A new layout of release 2.1's RTL built at 625 ps for a 1.6 GHz grade, which also serves the 1.5 GHz grade: the same function cycle for cycle, latency, outline, pins, pin order, port budgets and LEF abstract, with spare cells and decaps. The 1.5 GHz grade is signed off; the 1.6 GHz grade meets timing (+18.3 ps at SS) and power (90.94 mW) but is not signed off, because the locked bench's `ahb` run cannot end at 625 ps (runs `021` to `024-release-3.0`) |
 
 Each release builds from its own commit. The `tb/` of releases 1.0 to 1.2
 is not the bench that is now locked, and no release up to 2.1 has the 1.6
@@ -34,79 +34,76 @@ those commits today; their sign-off records stand.
 
 ## Status
 
-Main is work in progress toward release 3.0: the 1.6 GHz grade (`clk` at
-625 ps, the specification's Speed grades) on one new layout that also signs
-off at 1.5 GHz, pin-compatible with release 2.1. Release 2.1 (commit
-`cfafd38`) is the signed-off release, at 1.5 GHz only, and the table below
-gives its figures.
+Release 3.0 is commit `0bc6ed8`. From `git clone --depth 1` of it, `make
+signoff` built the layout (final DEF MD5
+`fc5de98e8e87efc4e2876b081da74767`, rebuilt byte for byte by a second clone
+and by a CI rehearsal), ran the sign-off command with `--record` on both
+configurations and passed the project's checks at 625 ps. `signoff run
+signoff/saltpan_vrc.toml --release` gave SIGNOFF PASS, and `make handoff`
+wrote and read back every view and passed the model check at SS, TT and FF
+under both grades' constraints (run `024-release-3.0`). The figures below
+come from that run unless another run is named.
 
-The RTL is release 2.1's. Timed at 625 ps, release 2.1's final database
-missed setup by 19.6 ps at SS on 169 endpoints, all of them logic depth on
-cells sized for 667 ps (run `021`), so the layout is built again at 625 ps
-with the RTL unchanged. The first such layouts meet every timing check at
-625 ps in sign-off (run `022`). The 1.6 GHz configuration cannot pass its
-bench: the locked bench's ahb run never ends at 625 ps, where `hclk` is
-exactly four core periods, so that run, its gate simulations and the
-coverage and mutant checks of the 1.6 GHz configuration stand in
-`tb/pending`. The same run passes at 624 ps on the RTL and the final
-netlist (`make ahb-624`), and at 667 ps in the 1.5 GHz configuration.
-`signoff/pending` is empty.
+- The 1.5 GHz grade (`signoff/saltpan_vrc.toml`, 667 ps) is signed off:
+  SIGNOFF PASS, 28 checks passed and the others not applicable, and 29 with
+  the record in the release run.
+- The 1.6 GHz grade (`signoff/saltpan_vrc_1g6.toml`, 625 ps) is not signed
+  off. Its sign-off run ends SIGNOFF OPEN: 24 checks pass, timing, power,
+  IR drop, DRC and LVS among them, and the open rows are those of
+  `tb/pending` alone. The locked bench's `ahb` run cannot end at 625 ps,
+  where its 2.5 ns `hclk` is exactly four core periods, so the run waits
+  forever for an `hclk` edge in mid-cycle. Its gate simulations and the
+  configuration's coverage and mutant checks, which need every run to pass
+  first, fail with it. The same run passes at 624 ps on the RTL and the
+  final netlist (`make ahb-624`), and at 667 ps in the 1.5 GHz grade, which
+  also judges coverage and mutants. The grade meets 625 ps with +18.3 ps
+  of setup at SS, and its SS timing model gives `clk` a minimum period of
+  604.1 ps. `--release` ran on the 1.5 GHz configuration alone.
 
-Release 2.1 was signed off from `git clone --depth 1` of `cfafd38`: `make
-signoff` rebuilt the final DEF byte for byte (MD5
-`72fc0ad3d5cccfe1281d698132328c36`), gave SIGNOFF PASS (28 checks passed,
-the others not applicable) and passed the project's checks, `signoff run
-signoff/saltpan_vrc.toml --release` gave SIGNOFF PASS (29 checks passed,
-the record 18 of 18), and `make handoff` wrote and read back every view and
-passed the model check at SS, TT and FF (run `020-release-2.1`). The
-commits of releases 1.0 to 2.1 have no `signoff/saltpan_vrc_1g6.toml` and no
-copy of the 1.6 GHz grade's locked limits, so the sign-off command's lock
-check fails on them today; they still build from their commits, and their
-records stand. The integration notes list what changes for the chip and
-the open items ([doc/integration.rst](doc/integration.rst)). The layout
-figures below are release 2.1's, from run `018`, whose layout it hands off,
-unless another run is named.
+`signoff/pending` is empty. Release 2.1 (commit `cfafd38`, run
+`020-release-2.1`) stays signed off at 1.5 GHz on its own layout.
 
-The design is release 1.2's delivered RTL, with the PENDING change folded
-into `rtl/`, and clock gates on the registers that held their value:
-the weight-table and line-delay entries, the y and z tap copies, the
-position generator's section steps and the AHB shadow, pending and response
-registers (the specification, Clock gating for power). The tap copies hold
-where release 1.2 reloaded them. They and their enable registers rest on a
-property proof that they equal release 1.2's copies whenever a beat reads
-them (`tests/formal`), every output of the block rests on the lockstep check
-of both RTLs in every cycle of every bench run (`tests/lockstep`), and every
-other register is proved equal to release 1.2's register by register
-(`tests/equivalence`). The equivalence proof of the RTL as it is ends
-INCONCLUSIVE, because the two copy enable registers have no partner, and
-stays a listed miss. Release 3.0 changes no RTL, so these checks stand for
-it unchanged. Standard-cell power fell from 50.65 mW to 37.05 mW in release
-2.0.
+The RTL is release 2.1's: release 1.2's delivered RTL with the PENDING
+change folded into `rtl/`, and clock gates on the registers that held their
+value (the specification, Clock gating for power). The y and z tap copies
+and their enable registers rest on a property proof that they equal release
+1.2's copies whenever a beat reads them (`tests/formal`), every output of
+the block rests on the lockstep check of both RTLs in every cycle of every
+bench run (`tests/lockstep`), and every other register is proved equal to
+release 1.2's register by register (`tests/equivalence`). The equivalence
+proof of the RTL as it is ends INCONCLUSIVE, because the two copy enable
+registers have no partner, and stays a listed miss. Release 3.0 changes no
+RTL, so release 2.1 is its reference by these same checks. Timed at 625 ps,
+release 2.1's layout missed setup by 19.6 ps on 169 endpoints, all logic
+depth on cells sized for 667 ps (run `021`), so the layout was built again
+at 625 ps instead of moving logic between stages (runs `022` and `023`).
 
-| Target (requirements) | Required | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 20 ps uncertainty | met at 667 ps | +22.4 ps (func), +7,075 ps (shift); TT +123.4 ps, FF +175.8 ps (release 1.2: +18.0 ps at SS) | `018` |
-| Hold at SS and FF, 10 ps uncertainty | met | +23.6 ps SS, +15.6 ps TT, +9.0 ps FF, in both modes | `018` |
-| Voxel input delay, west edge | 300 ps | constrained from the mean clock arrival (290.5 ps at SS); setup, hold and port skew (5.0 ps) pass | `018` |
-| Pixel output delay, east edge | 267 ps | constrained as above; pass | `018` |
-| AHB and scan delays, south edge | 1.25 ns | in the SDC of both modes; pass | `018` |
-| Outline | 1.5:1 at 64% starting use, fixed at RTL freeze | die 265.68 x 177.12 um (47,057 um2, the locked goal), core 259.2 x 172.8 um, as in release 1.2; 66.6% used on the final DEF | `018` |
-| Keep-out | square at the north-east corner, side a fifth of the outline height, no cells and no M1 to M7 routing | 35.424 um from the die corner; no cell, pin or M1 to M7 shape in it on the final DEF | `018`, `make check-floorplan-final` |
-| Signal layers | M1 to M7, M8 and M9 for power | no net above M7 | `018` |
-| Static IR drop, SRAMs at 3 mW | within 3% per rail | VDD 0.82%, VSS 0.86% (estimate) | `018` |
-| SLVT share | at most 35% of cells | 22.44% of 77,441 cells | `018`, `make check-vt` |
-| Latency | at most 23 cycles, the same at every level | exactly 23 at levels 0 to 3, RTL and final netlist | `018`, `make latency` |
-| Fanout of datapath registers | at most 24 sinks | 20 on the final design, the enable decoders' loads included | `018`, `make check-fanout` |
-| Stage balance | arithmetic stages within 133 ps (a fifth of the period), routed | 98.0 ps on the sign-off SPEF at SS | `018`, `make check-stage-balance` |
-| Throughput | one level-0 slice per 1,024 cycles at four lanes | `FIGURE slice_cycles 1024`, ratio 1.0 | `018` |
-| Size | about 85,000 placed instances and 12 SRAMs | 77,441 cells, 12 SRAMs; the RTL synthesizes to 59,499 cells (release 1.2: 83,399 and 69,861); no cell added to reach a size | `018` |
-| Bit-exact results | against the C model | twelve bench runs pass on the RTL and the synthesized and final netlists | `018` |
-| Same function as release 1.2 | outputs equal cycle for cycle | lockstep check over the twelve bench runs; every register but the y and z tap copies proved equal; the tap copies proved equal wherever a beat reads them | `018`, `make lockstep`, `make equivalence-release`, `make copy-proof` |
-| Timing models | accepted by a chip-level check | `clk` minimum period 644.7 ps at SS (667 ps less sign-off's slack: 644.6 ps); every port within 5 ps of the flat design at every corner, long `vox_data` inputs within 15 ps (largest 12.6 ps) | `019`, `make handoff` |
-| Scan | 16 balanced chains, shift at 100 MHz | 16 chains of 963 or 964 flops (15,416) shift on the final netlist | `018`, `make check-scan` |
-| DRC and LVS | no error beyond a stock block's | 0 judged DRC markers, LVS clean (SRAMs as LEF abstracts) | `018` |
-| Power | at most 95.0 mW on the workload at TT (`[[goal]]`) | 87.86 mW, 50.81 mW of it the SRAM models and their static estimate; standard cells 37.05 mW (release 1.2: 101.47 and 50.65 mW) | `018` |
-| Mutants and coverage | sign-off bars | 29 of 30 and 19 of 20 caught, each survivor explained in the verification document; 100% of lines and branches | `018` |
+| Target (requirements) | Required | Measured, 1.5 GHz grade (667 ps) | Measured, 1.6 GHz grade (625 ps) | Run |
+|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV and 20 ps uncertainty | met | +60.3 ps (func), +7,121 ps (shift); TT +138.6 ps, FF +176.3 ps (release 2.1: +22.4 ps at SS) | +18.3 ps (func), +7,121 ps (shift); TT +96.6 ps, FF +134.3 ps (release 2.1: -19.6 ps, run `021`) | `024`, `021` |
+| Hold at SS and FF, 10 ps uncertainty | met | +24.6 ps SS, +15.0 ps TT, +8.7 ps FF, in both modes | the same | `024` |
+| Voxel input delay, west edge | 300 ps | constrained from the mean clock arrival (266.8 ps at SS); setup, hold and port skew (18.0 ps) pass | the same | `024` |
+| Pixel output delay, east edge | 267 ps | constrained as above; pass | the same | `024` |
+| AHB and scan delays, south edge | 1.25 ns | in the SDC of both modes; pass | the same | `024` |
+| One constraint set for both grades | only the period and its one-period bounds differ | `make grade-check` passes, and fails on a copy with one port budget changed | the same | `024` |
+| Outline | 1.5:1 at 64% starting use, fixed at RTL freeze | die 265.68 x 177.12 um (47,057 um2, the locked goal), core 259.2 x 172.8 um; LEF abstract byte for byte release 2.1's | the same | `024` |
+| Keep-out | square at the north-east corner, side a fifth of the outline height, no cells and no M1 to M7 routing | 35.424 um from the die corner; no cell, pin or M1 to M7 shape in it on the final DEF (`make check-floorplan-final`) | the same | `024` |
+| Signal layers | M1 to M7, M8 and M9 for power | no net above M7 | the same | `024` |
+| Static IR drop, SRAMs at 3 mW | within 3% per rail | 1.28% (estimate) | 1.36% (estimate) | `024` |
+| SLVT share | at most 35% of cells | 26.19% of 80,672 cells (`make check-vt`) | the same | `024` |
+| Latency | at most 23 cycles, the same at every level | exactly 23 at levels 0 to 3, RTL and final netlist (`make latency`) | the same | `024` |
+| Fanout of datapath registers | at most 24 sinks | 18 on the final design (`make check-fanout`) | the same | `024` |
+| Stage balance | arithmetic stages within a fifth of the period, routed | 68.4 ps on the SS SPEF, within 133 ps | 68.4 ps, within 125 ps (`make check-stage-balance`) | `024` |
+| Throughput | one level-0 slice per 1,024 cycles at four lanes | `FIGURE slice_cycles 1024`, ratio 1.0 | the same | `024` |
+| Size | about 85,000 placed instances and 12 SRAMs | 80,672 cells (78,752 logic and clock tree, 1,920 spare cells), 12 SRAMs, 10,168 decaps; the RTL synthesizes to 60,976 cells at 625 ps; no cell added to reach a size | the same | `024` |
+| Bit-exact results | against the C model | twelve bench runs pass on the RTL and the synthesized and final netlists | eleven pass; `ahb` open (see above), passes at 624 ps | `024` |
+| Same function as release 2.1 | outputs equal cycle for cycle | the RTL is release 2.1's; the final netlist is proved equal to the RTL | the same | `024` |
+| Timing models | accepted by a chip-level check, `clk` minimum period within the period at SS | `clk` minimum period 604.1 ps at SS; every port within 5 ps of the flat design at every corner, long `vox_data` inputs within 15 ps (largest 10.1 ps) | the same models, checked under the 625 ps constraints too | `024` |
+| Scan | 16 balanced chains, shift at 100 MHz | 16 chains of 963 or 964 flops (15,416) shift on the final netlist (`make check-scan`); the spare flops stand in no chain | the same | `024` |
+| Spare cells and decaps | groups over the core, decaps placed before detailed routing | 96 groups of 20 cells, every core point within 28.8 um of a group; 10,168 decaps (14.6 pF), none moved by the post-route repair | the same (run `023`) | `023`, `024` |
+| DRC and LVS | no error beyond a stock block's | 0 judged DRC markers, LVS clean (SRAMs as LEF abstracts) | the same | `024` |
+| Power | at most 95.0 mW on the workload at TT (`[[goal]]`) | 88.00 mW, 50.81 mW of it the SRAM models and their static estimate (release 2.1: 87.86 mW) | 90.94 mW, 51.55 mW of it the SRAM models and their static estimate | `024` |
+| Mutants and coverage | sign-off bars | 29 of 30 and 19 of 20 caught, each survivor explained in the verification document; 100% of lines and branches | open: both need every run to pass at 625 ps | `024` |
 
 Power and drop figures rest on the abstract SRAM models and are estimates.
 The kit has no SRAM layout, so the GDS carries the SRAMs' outlines and pins
@@ -158,7 +155,7 @@ whole `signoff` command with `--record` on both configurations,
 `signoff/saltpan_vrc.toml` (1.5 GHz) and `signoff/saltpan_vrc_1g6.toml`
 (1.6 GHz), which rewrites `runs/signoff.csv`, and runs the project's checks
 on the final design at 625 ps. It runs outside CI and
-took 48 minutes in run `018`.
+took 57.6 minutes in run `024`.
 
 The hand-off views are built from the final database into
 `build/handoff/`, and nothing of them is committed:
@@ -170,7 +167,7 @@ The hand-off views are built from the final database into
 
 `make checks-selftest` shows each project check failing on a faulty input.
 It reads the placed DEF and netlist, which `make placed-checks` writes, and
-the hand-off views. On release 2.0's build it passed (run `018`).
+the hand-off views. On release 3.0's build it passed, 15 cases (run `024`).
 `make power-split POWER_RUN=DIR` and `tclsh scripts/power_units.tcl DIR
 NETLIST` split a sign-off run's power by component, threshold voltage, unit
 and cell class. Other targets are described in
@@ -184,11 +181,12 @@ and cell class. Other targets are described in
 | `rtl/` | SystemVerilog of the design, one module per file |
 | `tb/` | Self-checking testbench (locked) |
 | `model/` | C reference model and the vector generator |
-| `tests/` | Vector cases, latency, four-state, lane-count, lockstep and SECTIONS-wrap checks, the proofs against release 1.2, simulation models |
-| `constraints/` | SDC for the `func` and `shift` modes |
+| `tests/` | Vector cases, latency, four-state, lane-count, lockstep, SECTIONS-wrap and ahb checks, the proofs against release 1.2, simulation models |
+| `constraints/` | SDC for the `func` and `shift` modes; `func` takes the core period of either grade |
+| `designs/` | Design description of the 1.6 GHz grade, which runs the bench at 625 ps |
 | `flow/` | Floorplan, power grid, pin, scan, placement, clock tree and routing scripts |
 | `scripts/` | Floorplan, fanout, stage-balance, Vt and layout checks, worst, gated and listed path reports, power by unit, model and GDS comparisons, hand-off views and model check, layout picture |
 | `mk/` | Make rules of the project's checks and the hand-off views |
-| `signoff/` | Sign-off configuration and the locked limits |
+| `signoff/` | Sign-off configurations of both grades and their locked limits |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 | `runs/` | Table of runs and a record of each run that decided something |
