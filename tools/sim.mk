@@ -8,6 +8,11 @@ export FOUR_STATE_SIM
 LOCKSTEP_SIM := poppy sim --timescale 1ns/1ps --threads 3 --build-threads 3 --top saltpan_vrc_tb -f
 export LOCKSTEP_SIM
 
+# Four-state simulation for the reset write check, one run at a time on three threads
+# Specify blocks are off, so that a netlist runs untimed with the kit's cell models.
+RESET_WRITE_SIM := poppy sim --timescale 1ns/1ps --threads 3 --build-threads 3 -nospecify --top saltpan_reset_write_tb -f
+export RESET_WRITE_SIM
+
 .PHONY: bench-sim
 
 # Bench runs in poppy, next to signoff's Verilator runs
