@@ -36,7 +36,7 @@ include tools/sim.mk
 include mk/checks.mk
 include mk/handoff.mk
 
-.PHONY: ci model function latency lanes ahb-624 xcheck lockstep lockstep-selftest copy-proof copy-proof-rtl sections-wrap power-split placed-checks routed-checks signoff handoff stage-report
+.PHONY: ci model function latency lanes ahb-624 reset-write reset-write-netlist xcheck lockstep lockstep-selftest copy-proof copy-proof-rtl sections-wrap power-split placed-checks routed-checks signoff handoff stage-report
 
 # Model unit test and vector regeneration
 model:
@@ -82,6 +82,14 @@ ahb-624:
 	tclsh tests/ahb/check_ahb.tcl -pass 0.624 -fail 0.625
 	tclsh tests/ahb/check_ahb.tcl -netlist $(LAYOUT_RESULTS)/6_final.v $(addprefix -cells ,$(FINAL_CELLS)) -pass 0.624
 
+# Table writes around core reset pulses at both periods, on the RTL at LANES 2, 4
+# and 8, and on the final netlist
+reset-write:
+	tclsh tests/reset_write/check_reset_write.tcl -lanes 2 -lanes 4 -lanes 8
+
+reset-write-netlist:
+	tclsh tests/reset_write/check_reset_write.tcl -netlist $(LAYOUT_RESULTS)/6_final.v $(addprefix -cells ,$(FINAL_CELLS))
+
 # SECTIONS wrap, too long for the sign-off command's bench runs
 sections-wrap:
 	tests/wrap/check_wrap.sh design.json
@@ -117,7 +125,7 @@ routed-checks: finish
 # writes a folder of its own, and the log of each one in the background is
 # printed when it ends.
 CI_LOGS := build/logs
-ci: model latency xcheck lockstep lockstep-selftest copy-proof
+ci: model latency xcheck reset-write lockstep lockstep-selftest copy-proof
 	@mkdir -p $(CI_LOGS)
 	@$(MAKE) function > $(CI_LOGS)/function.log 2>&1 & function=$$!; \
 	$(MAKE) lanes > $(CI_LOGS)/lanes.log 2>&1 & lanes=$$!; \
@@ -134,6 +142,7 @@ ci: model latency xcheck lockstep lockstep-selftest copy-proof
 	failed=""; \
 	$(MAKE) check-scan CHECK_STAGE=6_final || failed="$$failed scan"; \
 	$(MAKE) ahb-624 > $(CI_LOGS)/ahb.log 2>&1 & ahb=$$!; \
+	$(MAKE) reset-write-netlist || failed="$$failed reset-write-netlist"; \
 	$(MAKE) equivalence EQ_NETLIST=$(LAYOUT_RESULTS)/6_final.v EQ_DIR=build/eq-final || failed="$$failed equivalence"; \
 	$(MAKE) equivalence-release || failed="$$failed equivalence-release"; \
 	wait $$early || failed="$$failed early"; \
@@ -166,6 +175,8 @@ signoff: synth finish
 	$(MAKE) layout-checks CHECK_STAGE=6_final CHECK_SPEF=$(SIGNOFF_OUT_1G6)/parasitics/SS.spef || failed="$$failed layout-checks"; \
 	tclsh tests/latency/check_latency.tcl -netlist $(LAYOUT_RESULTS)/6_final.v $(addprefix -cells ,$(FINAL_CELLS)) || failed="$$failed latency"; \
 	$(MAKE) ahb-624 || failed="$$failed ahb"; \
+	$(MAKE) reset-write || failed="$$failed reset-write"; \
+	$(MAKE) reset-write-netlist || failed="$$failed reset-write-netlist"; \
 	$(MAKE) xcheck || failed="$$failed xcheck"; \
 	$(MAKE) lockstep || failed="$$failed lockstep"; \
 	$(MAKE) copy-proof || failed="$$failed copy-proof"; \
