@@ -36,7 +36,7 @@ include tools/sim.mk
 include mk/checks.mk
 include mk/handoff.mk
 
-.PHONY: ci model function latency lanes ahb-624 reset-write reset-write-netlist xcheck lockstep lockstep-selftest copy-proof copy-proof-rtl sections-wrap power-split placed-checks routed-checks signoff handoff stage-report
+.PHONY: ci model function latency lanes ahb-624 reset-write reset-write-selftest reset-write-netlist xcheck lockstep lockstep-selftest copy-proof copy-proof-rtl sections-wrap power-split placed-checks routed-checks signoff handoff stage-report
 
 # Model unit test and vector regeneration
 model:
@@ -83,9 +83,13 @@ ahb-624:
 	tclsh tests/ahb/check_ahb.tcl -netlist $(LAYOUT_RESULTS)/6_final.v $(addprefix -cells ,$(FINAL_CELLS)) -pass 0.624
 
 # Table writes around core reset pulses at both periods, on the RTL at LANES 2, 4
-# and 8, and on the final netlist
+# and 8, on a copy with the ready chain of the fabric half left out of the core
+# reset, where every run must fail, and on the final netlist
 reset-write:
 	tclsh tests/reset_write/check_reset_write.tcl -lanes 2 -lanes 4 -lanes 8
+
+reset-write-selftest:
+	tclsh tests/reset_write/check_reset_write.tcl -lanes 4 -patch tests/reset_write/stale_ready.patch -expect fail
 
 reset-write-netlist:
 	tclsh tests/reset_write/check_reset_write.tcl -netlist $(LAYOUT_RESULTS)/6_final.v $(addprefix -cells ,$(FINAL_CELLS))
@@ -125,7 +129,7 @@ routed-checks: finish
 # writes a folder of its own, and the log of each one in the background is
 # printed when it ends.
 CI_LOGS := build/logs
-ci: model latency xcheck reset-write lockstep lockstep-selftest copy-proof
+ci: model latency xcheck reset-write reset-write-selftest lockstep lockstep-selftest copy-proof
 	@mkdir -p $(CI_LOGS)
 	@$(MAKE) function > $(CI_LOGS)/function.log 2>&1 & function=$$!; \
 	$(MAKE) lanes > $(CI_LOGS)/lanes.log 2>&1 & lanes=$$!; \
@@ -176,6 +180,7 @@ signoff: synth finish
 	tclsh tests/latency/check_latency.tcl -netlist $(LAYOUT_RESULTS)/6_final.v $(addprefix -cells ,$(FINAL_CELLS)) || failed="$$failed latency"; \
 	$(MAKE) ahb-624 || failed="$$failed ahb"; \
 	$(MAKE) reset-write || failed="$$failed reset-write"; \
+	$(MAKE) reset-write-selftest || failed="$$failed reset-write-selftest"; \
 	$(MAKE) reset-write-netlist || failed="$$failed reset-write-netlist"; \
 	$(MAKE) xcheck || failed="$$failed xcheck"; \
 	$(MAKE) lockstep || failed="$$failed lockstep"; \

@@ -212,15 +212,17 @@ the clock was stopped while the reset was low.
      - ``vox_ready`` and ``pix_valid`` fall at once, before any edge. A
        section and a readout in progress are abandoned, the geometry
        registers return to zero, a pending set is dropped and SECTIONS is
-       0. The weight tables keep their contents. AHB accesses end with ERROR
-       while the core is in reset and until its ready level has crossed to
-       the fabric, at most 5 ``clk`` and 3 ``hclk`` cycles after ``rst_n``
-       rises
+       0. The weight tables keep their contents. Until the core's ready
+       level has crossed to the fabric again, an AHB access sampled after
+       ``rst_n`` falls ends with ERROR and has no effect. An access sampled at
+       the first ``hclk`` edge after ``rst_n`` rises always ends with ERROR,
+       and one sampled 8 or more ``hclk`` cycles later completes normally
    * - ``hresetn``
      - A running section, its readout, both streams, a pending set, the
        geometry registers, STATUS and the tables are untouched. An access
-       in progress ends with ERROR, and accesses whose address phase lies in
-       the first two ``hclk`` cycles after ``hresetn`` rises end with ERROR
+       in progress ends with ERROR. An access sampled at the first or second
+       ``hclk`` edge after ``hresetn`` rises ends with ERROR, and one sampled
+       at the third or later completes normally
 
 The resets can be asserted and released in either order. A bring-up
 sequence that works:

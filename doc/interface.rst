@@ -160,10 +160,13 @@ The slave takes 32-bit transfers (``ahb_hsize`` = 2) at word-aligned
 addresses. A transfer starts when ``ahb_hsel``, ``ahb_htrans[1]`` and
 ``ahb_hready`` are high. IDLE and BUSY transfers get a zero-wait OKAY. A
 valid transfer holds ``ahb_hreadyout`` low for the crossing into the core
-domain (typically four to six ``hclk`` cycles) and then ends with OKAY or
-ERROR. ``ahb_hrdata`` is valid in the last cycle of an OKAY read. ERROR is
-the usual two-cycle response, ``ahb_hresp`` high first with
-``ahb_hreadyout`` low and then with it high.
+domain, four to eight ``hclk`` cycles with ``clk`` at 625 or 667 ps, and
+then ends with OKAY or ERROR. It is four or five cycles when every
+synchronizer resolves at its first edge. Only a reset during the access,
+which ends it sooner, and a stopped ``clk`` take it outside that range. ``ahb_hrdata`` is
+valid in the last cycle of an OKAY read. ERROR is the usual two-cycle
+response, ``ahb_hresp`` high first with ``ahb_hreadyout`` low and then with
+it high.
 
 A transfer ends with ERROR and has no effect when:
 
@@ -175,13 +178,19 @@ A transfer ends with ERROR and has no effect when:
   outside 3 to 256,
 - the core is in reset or its reset has not yet been seen released (see
   Resets),
-- the fabric half is in reset, including the two ``hclk`` cycles after
-  ``hresetn`` rises.
+- the fabric half is in reset, which includes an access sampled at the
+  first or second ``hclk`` edge after ``hresetn`` rises.
 
 The fabric half decides the address, size, read-only and reset cases in the
-address phase, and answers them with ERROR at once, without a crossing. The
-table and COMMIT cases depend on core state, so they are decided in the core
-and answered after the crossing's wait states, like an OKAY.
+address phase, and answers them with ERROR at once, without a crossing. It
+sees a core reset of any width through the core's ready level, which
+reaches it up to two ``hclk`` cycles after ``rst_n`` falls. An access
+sampled up to then may wait and then end with ERROR, without effect. The
+table and COMMIT cases depend on core state, so they are decided in the
+core and answered after the crossing's wait states, like an OKAY.
+
+Keep ``clk`` running while you access the block. While ``clk`` is stopped,
+an access may wait until ``clk`` runs again.
 
 The slave reads only ``ahb_htrans[1]``, so NONSEQ and SEQ are alike, and
 IDLE and BUSY are alike. Bits 31 to 27 of ``ahb_hwdata`` are not read.
@@ -454,14 +463,20 @@ Resets
      - The access ends with ERROR, unless the core had already completed it
        and its acknowledge had crossed, in which case it ends with OKAY. An
        OKAY write has taken effect exactly once. A write that ends with
-       ERROR may or may not have taken effect, and is never repeated
+       ERROR may or may not have taken effect, and is never repeated. An
+       access whose address phase is sampled after ``rst_n`` falls is not
+       one of these. It ends with ERROR and has no effect
    * - AHB access while ``rst_n`` is low
-     - ERROR without a crossing
+     - ERROR, without a crossing once the reset has reached the fabric half
+       (see AHB-Lite slave)
    * - First AHB access after ``rst_n`` rises
      - ERROR until the core's ready level has crossed to the fabric, which
-       takes at most 5 ``clk`` cycles and 3 ``hclk`` cycles. An access in the
-       first ``hclk`` cycle after ``rst_n`` rises always ends with ERROR, and
-       one that starts 8 or more ``hclk`` cycles later completes normally
+       takes at most 5 ``clk`` cycles and 5 ``hclk`` cycles, or 3 ``clk``
+       cycles and 6 ``hclk`` cycles when ``rst_n`` fell during an access,
+       since the core then waits for the request to fall. An access whose
+       address phase is sampled at the first ``hclk`` edge after ``rst_n``
+       rises always ends with ERROR, and one sampled 8 or more ``hclk``
+       cycles later completes normally
    * - First voxel beat after ``rst_n`` rises
      - Not taken until a geometry set has been committed
    * - ``hresetn`` falls during a section
@@ -475,9 +490,9 @@ Resets
        repeated. While ``hresetn`` stays low and no transfer starts,
        ``ahb_hreadyout`` is high and ``ahb_hresp`` low
    * - First AHB access after ``hresetn`` rises
-     - An access whose address phase lies in the first two ``hclk`` cycles
-       after ``hresetn`` rises ends with ERROR. Later accesses complete normally
+     - An access sampled at the first or second ``hclk`` edge after
+       ``hresetn`` rises ends with ERROR, and one sampled at the third or
+       later completes normally
    * - Both resets low together
-     - The order of release is free. Accesses follow the row of the reset
-       that rises last: with ``hresetn`` last, the third ``hclk`` cycle after
-       it rises is the first that completes normally
+     - The order of release is free. Both resets' rows apply, and an access
+       completes normally only where both allow it

@@ -454,12 +454,25 @@ only a synchronous reset. A core reset abandons the section and the readout
 in progress.
 
 The core half of the handshake is held in reset until its synchronizer
-shows that the fabric half has dropped its request. The fabric half ends an
-outstanding access with ERROR as soon as it sees the core's ready level
-fall, and it answers every access with ERROR while that level is low. The
-same level decides both, so a short core reset can neither repeat a write
-nor end one with OKAY that did not happen. A fabric reset alone leaves a
-running section and its readout untouched.
+shows that the fabric half has dropped its request. The fabric half takes
+the core's ready level through a two-flop synchronizer that the core reset
+synchronizer's output clears at once, so that a core reset of any width
+reaches the fabric half, even one that spans no ``clk`` edge. That output
+rises at the second ``clk`` edge after ``rst_n`` rises, after the ready flop
+has been reset, so what the synchronizer shows afterwards comes from the
+core after the reset. Where ``rst_n`` falls within a setup time of a
+``clk`` edge, the two can meet, and the synchronizer may show the old level
+for one ``hclk`` cycle. A request needs both that level and its retimed copy
+below, which never both hold the old level. The cleared level changes between ``hclk`` edges, so
+it feeds only the request flop, which it drops at the next edge, and a
+second two-flop stage retimes it for the decisions to accept, hold, answer
+and refuse an access. An access that the fabric half accepts before the
+retimed level has fallen raises no request and ends with ERROR, and the
+fabric half raises a new request only on a ready level that has risen again
+after the reset. The core half raises its ready level only once its request
+synchronizer shows the request low, so no request from before the reset is
+performed after it. A fabric reset alone leaves a running section and its
+readout untouched.
 
 Modes, scan and clock gating
 ----------------------------

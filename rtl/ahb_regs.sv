@@ -79,6 +79,7 @@ module ahb_regs #(
     .fabric_clock(fabric_clock),
     .hresetn(hresetn),
     .fabric_rst_n(fabric_rst_n),
+    .core_rst_n(core_rst_n),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),
     .ahb_htrans(ahb_htrans),

@@ -4,6 +4,7 @@ module ahb_regs_fabric (
   input  logic        fabric_clock,
   input  logic        hresetn,
   input  logic        fabric_rst_n,
+  input  logic        core_rst_n,
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
   input  logic [1:0]  ahb_htrans,
@@ -25,6 +26,7 @@ module ahb_regs_fabric (
 );
 
   logic ready_sync;
+  logic ready_live;
   logic acknowledge_sync;
   logic address_known;
   logic read_only;
@@ -38,12 +40,24 @@ module ahb_regs_fabric (
   logic error_second;
 
   // Synchronize the core ready level and the acknowledge
-  // The raw reset clears these chains so that they show the core within two edges of its release.
+  // The core reset clears the ready chain at once, so that a reset of any width reaches the fabric,
+  // and releases it after the core has dropped its ready level.
   sync_2ff u_ready_sync (
     .clk(fabric_clock),
-    .rst_n(hresetn),
+    .rst_n(core_rst_n),
     .d(core_ready),
     .q(ready_sync)
+  );
+
+  // Retime the ready level for the access decisions
+  // ready_sync falls between hclk edges, so only the request flop reads it, and every decision
+  // reads this copy, which changes at edges only. The raw fabric reset clears it and the
+  // acknowledge chain, so that both show the core within two edges of its release.
+  sync_2ff u_ready_live (
+    .clk(fabric_clock),
+    .rst_n(hresetn),
+    .d(ready_sync),
+    .q(ready_live)
   );
 
   sync_2ff u_acknowledge_sync (
@@ -81,7 +95,7 @@ module ahb_regs_fabric (
   // Qualify the transfer
   assign transfer_start = ahb_hsel & ahb_hready & (ahb_htrans inside {2'b10, 2'b11});
   assign transfer_bad = !address_known | (ahb_hsize != 3'd2) | (ahb_haddr[1:0] != 2'b00) | (ahb_hwrite & read_only);
-  assign fabric_live = fabric_rst_n & ready_sync;
+  assign fabric_live = fabric_rst_n & ready_live;
   assign accept = transfer_start & !transfer_bad & fabric_live;
   assign answered = busy & request & acknowledge_sync;
 
@@ -91,8 +105,8 @@ module ahb_regs_fabric (
       busy <= 1'b0;
       request <= 1'b0;
     end else begin
-      busy <= accept | (busy & !answered & ready_sync);
-      request <= busy & ready_sync & !acknowledge_sync;
+      busy <= accept | (busy & !answered & ready_live);
+      request <= busy & ready_sync & ready_live & !acknowledge_sync;
     end
   end
 

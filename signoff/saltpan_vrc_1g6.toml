@@ -39,6 +39,13 @@ from = ["hresetn"]
 modes = ["func"]
 reason = "asynchronous pin, asserted at once and released through the fabric reset synchronizer"
 
+# Core reset into the fabric's ready synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.second_stage"]
+modes = ["func"]
+reason = "the core reset clears the ready level's two-flop synchronizer at once, and releases it while the ready level it samples is low"
+
 # AHB request into the core
 [[crossing]]
 scheme = "synchroniser"
