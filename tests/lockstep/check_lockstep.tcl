@@ -174,11 +174,29 @@ if {[llength [lsearch -all -exact [declared $new_sources] lockstep_new_$top]] !=
     fail "the design does not declare $top exactly once"
 }
 
+# Apply the reset mend to a copy of the reference
+# Release 1.2's fabric half keeps its ready copy through a core reset, which the mend of
+# reset_mend.patch changes, so the reference takes the same change and the outputs must
+# still agree in every cycle, the core reset run included.
+set mend [file join $here reset_mend.patch]
+set mended [file join $work reference_mended]
+file mkdir $mended
+foreach path [glob -nocomplain [file join $here reference *.sv]] {
+    file copy $path $mended
+}
+if {![file exists $mend]} {
+    fail "no patch $mend"
+}
+if {[catch {exec patch -d $mended -p2 --batch --forward --no-backup-if-mismatch < $mend} message]} {
+    fail "reset_mend.patch does not apply to the reference: $message"
+}
+puts "applied reset_mend.patch to a copy of the reference"
+
 # Rename every module of the reference
-set sources [lsort [glob -nocomplain [file join $here reference *.sv]]]
+set sources [lsort [glob -nocomplain [file join $mended *.sv]]]
 set names [declared $sources]
 if {[llength $names] == 0 || $top ni $names} {
-    fail "the reference in [file join $here reference] lacks $top"
+    fail "the reference in $mended lacks $top"
 }
 set reference_sources [copy_renamed $sources [file join $work reference] $names reference_]
 foreach name [declared $reference_sources] {
