@@ -41,20 +41,29 @@ equivalence: $(EQ_SYNTH_DIR)/saltpan_vrc.v $(EQ_NETLIST)
 early: $(EARLY_DESIGN)
 	signoff run $(EARLY_CONFIG) --early $(EARLY_DESIGN) --out $(EARLY_DIR)
 
-# Release 1.2's RTL, synthesized by the same script, and two proofs against it
-# register by register. The first takes this RTL with the y and z tap copies
-# loaded on every edge again (tests/equivalence/ungated_copies.patch), and must
-# pass. The second takes this RTL as it is. Its two new copy enable registers
-# have no partner, so that proof ends without an answer.
+# Release 1.2's RTL with the reset mend of tests/lockstep/reset_mend.patch,
+# synthesized by the same script, and two proofs against it register by
+# register. The first takes this RTL with the y and z tap copies loaded on
+# every edge again (tests/equivalence/ungated_copies.patch), and must pass.
+# The second takes this RTL as it is. Its two new copy enable registers have
+# no partner, so that proof ends without an answer.
 RELEASE_RTL_FILES := $(sort $(wildcard tests/lockstep/reference/*.sv))
+RELEASE_MEND_PATCH := tests/lockstep/reset_mend.patch
 RELEASE_SYNTH_DIR := build/synth-release-1.2
+RELEASE_SRC_DIR := $(RELEASE_SYNTH_DIR)/src
 UNGATED_DIR := build/ungated-copies
 UNGATED_PATCH := tests/equivalence/ungated_copies.patch
 
-$(RELEASE_SYNTH_DIR)/saltpan_vrc.v: $(RELEASE_RTL_FILES) tools/synth.tcl constraints/func.sdc
-	rm -rf $(RELEASE_SYNTH_DIR)/stages
-	mkdir -p $(RELEASE_SYNTH_DIR)
-	gatesyn tools/synth.tcl $(RELEASE_SYNTH_DIR) $(RELEASE_RTL_FILES) > $(RELEASE_SYNTH_DIR)/synth.log 2>&1
+$(RELEASE_SYNTH_DIR)/saltpan_vrc.v: $(RELEASE_RTL_FILES) $(RELEASE_MEND_PATCH) tools/synth.tcl constraints/func.sdc
+	rm -rf $(RELEASE_SYNTH_DIR)/stages $(RELEASE_SRC_DIR)
+	mkdir -p $(RELEASE_SRC_DIR)
+	cp $(RELEASE_RTL_FILES) $(RELEASE_SRC_DIR)/
+	@if ! patch -d $(RELEASE_SRC_DIR) -p2 --batch --forward --dry-run < $(RELEASE_MEND_PATCH); then \
+		echo "equivalence: $(RELEASE_MEND_PATCH) no longer applies to the reference; write it again against it"; \
+		exit 1; \
+	fi
+	patch -d $(RELEASE_SRC_DIR) -p2 --batch --forward --no-backup-if-mismatch --quiet < $(RELEASE_MEND_PATCH)
+	gatesyn tools/synth.tcl $(RELEASE_SYNTH_DIR) $$(ls $(RELEASE_SRC_DIR)/*.sv | sort) > $(RELEASE_SYNTH_DIR)/synth.log 2>&1
 	cat $(RELEASE_SYNTH_DIR)/summary.txt
 
 $(UNGATED_DIR)/synth/saltpan_vrc.v: $(RTL_FILES) $(UNGATED_PATCH) tools/synth.tcl constraints/func.sdc
