@@ -36,7 +36,7 @@ include tools/sim.mk
 include mk/checks.mk
 include mk/handoff.mk
 
-.PHONY: ci model function latency lanes ahb-624 reset-write reset-write-selftest reset-write-netlist xcheck lockstep lockstep-selftest copy-proof copy-proof-rtl sections-wrap power-split placed-checks routed-checks signoff handoff stage-report
+.PHONY: ci model function latency lanes ahb-624 reset-write reset-write-selftest reset-write-netlist ahb-wait-states xcheck lockstep lockstep-selftest copy-proof copy-proof-rtl sections-wrap power-split placed-checks routed-checks signoff handoff stage-report
 
 # Model unit test and vector regeneration
 model:
@@ -94,6 +94,11 @@ reset-write-selftest:
 reset-write-netlist:
 	tclsh tests/reset_write/check_reset_write.tcl -netlist $(LAYOUT_RESULTS)/6_final.v $(addprefix -cells ,$(FINAL_CELLS))
 
+# Wait states of the AHB crossing at both periods, with two-flop synchronizers
+# and with a third stage in each, which stands for one that resolves late
+ahb-wait-states:
+	tclsh tests/ahb/check_wait_states.tcl
+
 # SECTIONS wrap, too long for the sign-off command's bench runs
 sections-wrap:
 	tests/wrap/check_wrap.sh design.json
@@ -129,7 +134,7 @@ routed-checks: finish
 # writes a folder of its own, and the log of each one in the background is
 # printed when it ends.
 CI_LOGS := build/logs
-ci: model latency xcheck reset-write reset-write-selftest lockstep lockstep-selftest copy-proof
+ci: model latency xcheck reset-write reset-write-selftest ahb-wait-states lockstep lockstep-selftest copy-proof
 	@mkdir -p $(CI_LOGS)
 	@$(MAKE) function > $(CI_LOGS)/function.log 2>&1 & function=$$!; \
 	$(MAKE) lanes > $(CI_LOGS)/lanes.log 2>&1 & lanes=$$!; \
@@ -182,6 +187,7 @@ signoff: synth finish
 	$(MAKE) reset-write || failed="$$failed reset-write"; \
 	$(MAKE) reset-write-selftest || failed="$$failed reset-write-selftest"; \
 	$(MAKE) reset-write-netlist || failed="$$failed reset-write-netlist"; \
+	$(MAKE) ahb-wait-states || failed="$$failed ahb-wait-states"; \
 	$(MAKE) xcheck || failed="$$failed xcheck"; \
 	$(MAKE) lockstep || failed="$$failed lockstep"; \
 	$(MAKE) copy-proof || failed="$$failed copy-proof"; \
