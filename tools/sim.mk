@@ -13,6 +13,10 @@ export LOCKSTEP_SIM
 RESET_WRITE_SIM := poppy sim --timescale 1ns/1ps --threads 3 --build-threads 3 -nospecify --top saltpan_reset_write_tb -f
 export RESET_WRITE_SIM
 
+# Simulation of the AHB crossing's wait states
+WAIT_STATES_SIM := poppy sim --timescale 1ns/1ps --threads 3 --build-threads 3 --top saltpan_wait_tb -f
+export WAIT_STATES_SIM
+
 .PHONY: bench-sim
 
 # Bench runs in poppy, next to signoff's Verilator runs
