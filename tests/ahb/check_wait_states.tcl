@@ -65,7 +65,14 @@ if {$count != 3} {
 set late_sync [file join $work sync_3ff.sv]
 write_text $late_sync $text
 
-# Build both forms in Verilator
+# Take the simulator command from the tool settings
+# WAIT_STATES_SIM runs the simulator with saltpan_wait_tb as its top. The file list follows it,
+# and then the plusargs.
+if {![info exists ::env(WAIT_STATES_SIM)] || $::env(WAIT_STATES_SIM) eq ""} {
+    fail "WAIT_STATES_SIM names no simulator command"
+}
+
+# Write the file list of both forms
 set models [file join $root tests models asap7_cells.v]
 set bench [file join $root tests ahb saltpan_wait_tb.sv]
 foreach form {first late} {
@@ -73,13 +80,7 @@ foreach form {first late} {
     if {$form eq "late"} {
         set files [lreplace $files 3 3 $late_sync]
     }
-    puts "wait states: building the $form form"
-    set object [file join $work obj_$form]
-    set command [list verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-        --top-module saltpan_wait_tb -Mdir $object -o bench -j 4]
-    if {[catch {exec {*}$command $bench {*}$files $models > $object.log 2>@1}]} {
-        fail "the $form build failed, see $object.log"
-    }
+    write_text [file join $work files_$form.f] "[join [concat [list $bench] $files [list $models]] \n]\n"
 }
 
 # Run each form at both periods and six clock phases
@@ -91,7 +92,8 @@ foreach form {first late} {
     foreach period {0.667 0.625} {
         foreach offset {0.0 0.1 0.2 0.3 0.4 0.5} {
             set log [file join $work ${form}_${period}_$offset.log]
-            if {[catch {exec timeout 120 [file join $work obj_$form bench] +period_ns=$period +offset_ns=$offset > $log 2>@1}]} {
+            puts "wait states: $form form at $period ns, clk offset $offset ns"
+            if {[catch {exec timeout 300 {*}$::env(WAIT_STATES_SIM) [file join $work files_$form.f] +period_ns=$period +offset_ns=$offset > $log 2>@1}]} {
                 fail "the $form run at $period ns and offset $offset failed, see $log"
             }
             set lines [lsearch -all -inline -glob [split [read_text $log] \n] "WAIT STATES period*"]
