@@ -14,7 +14,13 @@ a section, scan shift, a core reset in mid-section, a level change between
 sections and the enables after reset. Rows 22 to 26 came from a review of
 release 2.1's plan against the requirements and release 2.0's project, and
 rows 27 to 31 from a review of release 3.0's plan (the 1.6 GHz grade)
-against the requirements and release 2.1's project. The
+against the requirements and release 2.1's project. Row 32 is a failing
+directed test of release 3.0, and rows 33 to 36 came from a review of the
+mended reset handshake (the specification, Resets), given the requirements,
+the plan and the RTL of the AHB crossing, with the cases of short and
+repeated core reset pulses, a pulse inside an address phase, a pulse while
+a request or its acknowledge crosses, both resets released close together,
+and a stopped ``clk``. The
 test names are the bench runs of ``design.json`` and the project checks
 under ``tests/``.
 
@@ -336,3 +342,63 @@ under ``tests/``.
        that need it. That takes the same course.
      - Runs ``022`` to ``024``, ``tb/pending``, ``make ahb-624``, the
        model check's bound on the ``clk`` minimum period
+   * - 32
+     - A 30 ps ``rst_n`` pulse between two ``clk`` edges just before an
+       ``hclk`` edge, then a word write to X_TABLE[26]: the write ends with
+       ERROR and takes effect. The core's ready level dips for four or five
+       ``clk`` cycles, which the fabric half sees late or not at all, so it
+       accepts the write and raises its request on the level from before
+       the reset.
+     - Functional fault
+     - The core reset clears the fabric half's ready synchronizer at once,
+       and releases it after the core's ready flop has been reset. A
+       request needs that level, so none from before the reset is raised
+       after it.
+     - ``make reset-write`` at both periods and LANES 2, 4 and 8,
+       ``make reset-write-netlist``, and ``make reset-write-selftest`` on
+       release 3.0's fabric half, in ``make ci`` and ``make signoff``
+   * - 33
+     - With the ready level of row 32 cleared between ``hclk`` edges and
+       read directly by the accept, hold, error and read data flops, a fall
+       near an edge can reach some of them and not others, so a write in
+       flight can end with OKAY and no effect.
+     - Functional fault (race)
+     - Only the request flop reads the cleared level. A second two-flop
+       stage retimes it for every decision, and the raw fabric reset clears
+       that stage, so the ``hresetn`` timing is unchanged.
+     - Worked edge by edge in the specification, Resets. The races of a
+       few picoseconds are not simulated, since the checks run without
+       delays
+   * - 34
+     - ``rst_n`` falls about 100 ps before the core's write edge of a table
+       write. The core reset clears the request synchronizer at once, so
+       the enable of the entry's clock gate falls inside the gate's setup
+       window, and the entry may be half written.
+     - Functional fault, since release 1.0
+     - None in this release. A write decided by one flop, with the index
+       and data held, would mend it
+     - Not covered. Listed in the integration notes, Open items
+   * - 35
+     - ``clk`` stops after the core has taken a request and before it
+       acknowledges, ``hresetn`` pulses, and a new write of 0 to CONTROL
+       is accepted. When ``clk`` runs again the core performs CONTROL with
+       the old data word and commits.
+     - Functional fault, since release 1.0
+     - None in this release. The interface asks for ``clk`` to run during
+       an access
+     - Not covered. Listed in the integration notes, Open items
+   * - 36
+     - ``hresetn`` falls near an ``hclk`` edge during an access. Its
+       asynchronous assertion reaches the accept, hold and error flops
+       through different paths, so the access can end with OKAY and no
+       effect, or with ``ahb_hresp`` high and ``ahb_hreadyout`` low for two
+       cycles. Apart from the reset, a synchronizer that resolves an edge
+       late takes the crossing past the six wait states that the interface
+       gave.
+     - Functional fault, since release 1.0, and a wrong figure
+     - The reset race has no fix in this release. The interface gives four
+       to eight wait states, four or five when every synchronizer resolves
+       at its first edge
+     - Not covered for the race. ``make ahb-wait-states`` measures the
+       wait states with two-flop synchronizers and with a third stage in
+       each, at both periods, in ``make ci``

@@ -5,8 +5,8 @@ Saltpan-VRC reaches you as one hard block, ``saltpan_vrc``, in ASAP7. It
 takes four voxels per ``clk`` cycle from the volume store on its west edge,
 sends finished rays to the warp unit on its east edge, and is programmed
 over an AHB-Lite slave on its south edge. Inside it holds about 81,000
-standard cells and twelve 256 x 128 SRAMs (80,672 cells, 1,920 of them
-spare cells, and 12 SRAMs in run ``024-release-3.0``). This guide gives
+standard cells and twelve 256 x 128 SRAMs (81,391 cells, 1,920 of them
+spare cells, and 12 SRAMs in run ``025-release-3.1``). This guide gives
 what you need to place
 the block, connect it, time it and bring it up. The port behaviour and the
 register map are in the Saltpan-VRC interface, the arithmetic in the
@@ -14,7 +14,7 @@ Saltpan-VRC specification.
 
 Every measured figure below names the run that produced it, as listed in
 the table of runs, and every rule value names the document that sets it.
-Release 3.0 is signed off in its 1.5 GHz grade: in run ``024-release-3.0``
+Release 3.1 is signed off in its 1.5 GHz grade: in run ``025-release-3.1``
 the whole sign-off run and the release run gave SIGNOFF PASS, and the
 project's checks passed on the final design. Its 1.6 GHz grade is not
 signed off (see Speed grades).
@@ -54,10 +54,10 @@ M1 to M7 inside the square, and must leave M8 and M9 to the block's mesh.
 Runs ``004-tier-merge-and-routing`` to ``006-row-under-keep-out`` were built
 with a keep-out of 34.56 um at the core's corner. From run
 ``007-keep-out-at-die-corner`` on, the floorplan blocks the whole square of
-35.424 um from the die's corner, and in run ``024-release-3.0`` the
+35.424 um from the die's corner, and in run ``025-release-3.1`` the
 floorplan check found no cell, pin or M1 to M7 shape in it on the final DEF.
 
-.. image:: ../runs/images/024-routed.png
+.. image:: ../runs/images/025-routed.png
    :width: 600
 
 The picture is the routed layout of release 2.0 (run ``017``, whose final
@@ -182,11 +182,11 @@ The test clock mux selects ``clk`` for the fabric half when ``test_mode`` is
 ``test_mode`` can cut an ``hclk`` pulse short. Change ``test_mode`` only
 while both resets are asserted.
 
-The ``clk`` tree of run ``024-release-3.0`` reaches the registers at a
-mean of 266.8 ps after the ``clk`` pin at SS, with 32.7 ps of skew and
-18.0 ps of skew among the registers on port paths. It has 930 buffers and
-225 clock gates, and clocks the 192 spare flops too (release 2.1: 290.5 ps,
-21.9 ps of skew, 1,602 buffers). The memories hang
+The ``clk`` tree of run ``025-release-3.1`` reaches the registers at a
+mean of 299.0 ps after the ``clk`` pin at SS, with 9.4 ps of skew among the
+registers on port paths. It has 1,563 buffers and 225 clock gates, and
+clocks the 192 spare flops too (release 3.0: 266.8 ps, 18.0 ps, 930
+buffers). The memories hang
 on the register tree behind their clock gates, and the accumulator
 memories' gates two buffers above the leaves, so that their read data comes
 about 60 ps earlier (runs ``008-accumulator-clock-advance`` and
@@ -282,7 +282,7 @@ once. Hold both high while you shift.
      - constraints of the ``shift`` mode
 
 The scan check traced every chain and shifted through it on the final
-netlist of run ``024-release-3.0``. The spare flops stand in no chain.
+netlist of run ``025-release-3.1``. The spare flops stand in no chain.
 
 In the RTL, ``scan_out`` is tied to 0. The chains exist only in the layout's
 netlist, so simulate scan on that netlist.
@@ -316,14 +316,14 @@ grid is:
      - 1.6 um at 21.6 um
 
 Connect your grid to every M9 strap. The block's own static drop in run
-``024-release-3.0`` is 1.36% on VDD (9.49 mV) and 1.27% on VSS (8.86 mV)
-at 625 ps, and 1.28% and 1.19% at 667 ps,
+``025-release-3.1`` is 1.00% on VDD (6.98 mV) and 0.96% on VSS (6.69 mV)
+at 625 ps, and 0.94% and 0.91% at 667 ps,
 against the specification's limit of 3% for each rail. That analysis fed
 each net at its M9 pins as an ideal source. The drop of your grid up to
 those straps adds to the block's own, so you must budget the two together, for each rail.
 
-Power on the workload at TT is 88.0 mW at 667 ps and 90.9 mW at 625 ps
-(run ``024-release-3.0``), of which the SRAM models and their static
+Power on the workload at TT is 87.6 mW at 667 ps and 90.6 mW at 625 ps
+(run ``025-release-3.1``), of which the SRAM models and their static
 estimate give 50.8 and 51.5 mW. Release 2.0 and 2.1 drew 87.9 mW at
 667 ps, and release 1.2 101.5 mW (run ``014-release-1.2``):
 
@@ -333,48 +333,48 @@ estimate give 50.8 and 51.5 mW. Release 2.0 and 2.1 drew 87.9 mW at
    * - Figure (mW)
      - Release 1.2
      - Release 2.0
-     - Release 3.0, 667 ps
-     - Release 3.0, 625 ps
+     - Release 3.1, 667 ps
+     - Release 3.1, 625 ps
    * - Internal
      - 48.06
      - 37.09
-     - 37.15
-     - 39.33
+     - 36.90
+     - 39.07
    * - Switching
      - 15.60
      - 12.94
-     - 12.98
-     - 13.74
+     - 12.91
+     - 13.67
    * - Leakage
      - 1.81
      - 1.83
-     - 1.87
-     - 1.87
+     - 1.83
+     - 1.83
    * - Clock (tree buffers and gates)
      - 11.36
      - 8.77
-     - 8.03
-     - 8.54
+     - 8.02
+     - 8.52
    * - Sequential (flops, spare flops included)
      - 28.77
      - 18.22
-     - 18.55
-     - 19.68
+     - 18.49
+     - 19.61
    * - Combinational
      - 10.52
      - 10.06
-     - 10.60
-     - 11.18
+     - 10.32
+     - 10.88
    * - Macro (SRAM models and static estimate)
      - 50.82
      - 50.81
-     - 50.81
+     - 50.82
      - 51.55
    * - Total
      - 101.47
      - 87.86
-     - 88.00
-     - 90.94
+     - 87.64
+     - 90.56
 
 The spare flops draw 0.35 mW at 667 ps and 0.38 mW at 625 ps in their
 clock pins, and the other spare cells 2.6 uW of leakage. Sign-off counts no
@@ -551,18 +551,18 @@ An input budget of 300 ps means that your logic may take 300 ps from the
 block's mean register clock arrival to the block's pin. An output budget of
 267 ps means that the block leaves your logic 267 ps from its pin to the
 next mean arrival. Clock your neighbouring registers at about the block's
-mean register arrival, 267 ps after the ``clk`` pin at SS (run
-``024-release-3.0``; 290 ps in release 2.1, 317 ps in release 1.2), to get
+mean register arrival, 299 ps after the ``clk`` pin at SS (run
+``025-release-3.1``; 267 ps in release 3.0, 290 ps in release 2.1), to get
 those budgets. The Liberty arcs count from
 the ``clk`` pin and include the block's tree. ``rst_n`` and ``hresetn`` are
 asynchronous, bounded to one core period from the pin with no hold check.
 In the functional mode ``test_mode`` and ``scan_en`` are held at 0, and the
 scan ports are bounded to one core period without a clock.
 
-Run ``024-release-3.0`` met setup with +60.3 ps at SS, +138.6 ps at TT and
-+176.3 ps at FF at 667 ps, and with +18.3, +96.6 and +134.3 ps at 625 ps,
-in the functional mode, and with +7,121 ps at SS in the ``shift`` mode.
-Hold was met with +24.6, +15.0 and +8.7 ps at SS, TT and FF in both modes
+Run ``025-release-3.1`` met setup with +50.0 ps at SS, +125.2 ps at TT and
++165.0 ps at FF at 667 ps, and with +8.0, +83.2 and +123.0 ps at 625 ps,
+in the functional mode, and with +7,164 ps at SS in the ``shift`` mode.
+Hold was met with +24.7, +16.2 and +8.5 ps at SS, TT and FF in both modes
 and both grades.
 
 Hand-off views
@@ -860,7 +860,7 @@ configuration, which need every run to pass first, fail with it, and all
 are listed as open. The same run passes at 624 ps on the RTL and the final
 netlist, and at 667 ps in the 1.5 GHz configuration, which also measures
 coverage and mutants. The 1.6 GHz grade is therefore not signed off. Its
-timing closes at 625 ps; the model's SS minimum period is 604.1 ps.
+timing closes at 625 ps; the model's SS minimum period is 617.0 ps.
 
 Estimates
 ---------
@@ -877,18 +877,65 @@ rest on estimates:
 - Layout. The GDS holds the SRAMs' LEF abstracts, outline and pins only,
   unless you name their layout for ``make handoff``.
 
+Changes in release 3.1
+----------------------
+
+Release 3.1 mends the AHB slave's handshake around a core reset. Before it,
+a short ``rst_n`` pulse, even one of 30 ps that spans no ``clk`` edge, could
+let a write that ends with ERROR change its table entry, because the fabric
+half accepted the write on its copy of the core's ready level from before
+the pulse. The core reset now clears that copy at once, and a second
+two-flop stage retimes it for the fabric half's decisions (the
+specification, Resets). An access sampled after ``rst_n`` falls never has
+an effect. Normal accesses keep their wait states, and the outcomes after
+``hresetn`` are unchanged. The interface's Resets table gives the new
+bounds after ``rst_n`` rises, 8 ``hclk`` cycles as before for an access
+that must complete normally.
+
+The block has two more synchronizer flops in the fabric half and was laid
+out afresh by the flow in the same outline, at 625 ps, with the same spare
+cells and decaps (run ``025-release-3.1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 3.1 against 3.0
+   * - LEF abstract
+     - Byte for byte release 3.0's
+   * - GDS, DEF, netlists, SPEF
+     - New layout
+   * - Liberty models
+     - Rewritten from the new layout, with the same pins; every ``clk``
+       arc moves with the deeper clock tree, as below
+   * - Constraints
+     - ``func.sdc``, ``func_1g6.sdc`` and ``shift.sdc`` unchanged
+
+The new layout's ``clk`` tree reaches the registers 32 ps later at SS (see
+Clocks). For a 20 ps input edge the ``clk`` minimum period rose from 604.1
+to 617.0 ps at SS (523.9 ps at TT, 475.4 ps at FF), still under both
+periods. The clock-to-output arcs on ``clk`` rose by a median of 25 to
+29 ps at SS, the setup arcs fell by 26 to 28 ps and the hold arcs rose by
+about 32 ps, so clock your neighbouring registers at the new mean arrival.
+On ``hclk`` the arcs moved by 10 to 17 ps. ``scan_in[9]`` now relates to
+``clk``, and ``scan_in[10]`` to ``scan_in[12]`` and ``scan_out[9]`` to
+``scan_out[11]`` to ``hclk``, since the chains were stitched anew
+(``scripts/compare_liberty.tcl`` on release 3.0's and 3.1's models, run
+``025-release-3.1``).
+
 Open items
 ----------
 
 - The 1.6 GHz grade is not signed off. Its sign-off run ends SIGNOFF OPEN
   on the rows of ``tb/pending`` alone: the locked bench's ``ahb`` run cannot
   end at 625 ps, and its gate simulations and the configuration's coverage
-  and mutant checks fail with it. Its timing closes at 625 ps (+18.3 ps at
-  SS), and the model's SS minimum period of ``clk`` is 604.1 ps. The
+  and mutant checks fail with it. Its timing closes at 625 ps (+8.0 ps at
+  SS), and the model's SS minimum period of ``clk`` is 617.0 ps. The
   1.5 GHz grade has no open item. Releases 1.0 to 1.2 are recorded in runs
   ``010-release-1.0``, ``012-release-1.1`` and ``014-release-1.2``,
   release 2.0 in run ``018-release-2.0``, release 2.1 in run
-  ``020-release-2.1`` and release 3.0 in run ``024-release-3.0``.
+  ``020-release-2.1``, release 3.0 in run ``024-release-3.0`` and
+  release 3.1 in run ``025-release-3.1``.
 - The proof of the RTL against release 1.2's RTL as it is ends
   INCONCLUSIVE, because the two copy enable registers have no partner.
   Every other register is proved equal with the copies loaded on every
@@ -900,10 +947,22 @@ Open items
   input's long net into its pin capacitance.
 - The resets and scan ports are not compared by the model check (see
   Timing models and constraints).
-- At 625 ps setup at SS closes by +18.3 ps and hold at FF by +8.7 ps (run
-  ``024-release-3.0``). The worst setup paths at SS are in the position
-  generator's line steps, the convolver products from the z tap copies
-  and the compositor's products from the accumulator memories.
+- At 625 ps setup at SS closes by +8.0 ps and hold at FF by +8.5 ps (run
+  ``025-release-3.1``). The worst setup path at SS runs from an x tap copy
+  of the position generator to a convolver product of lane 2.
+- Release 3.1's AHB mend leaves three faults that release 1.0 already had
+  (the design review, rows 34 to 36). A ``rst_n`` fall about 100 ps before
+  the core's write edge of a table write can half write the entry, since
+  the core reset clears the request synchronizer and with it the enable of
+  the entry's clock gate. With ``clk`` stopped between the core taking a
+  request and acknowledging it, an ``hresetn`` pulse and a new access can
+  make the core perform the new address with the old data word. An
+  ``hresetn`` fall near an ``hclk`` edge during an access can end it with
+  OKAY and no effect, or with an irregular response. None is mended or
+  tested.
+- The reset write check runs without delays, so the races of a few
+  picoseconds between flops that the mend removes are argued in the
+  specification, Resets, and not simulated.
 - The spare flops are not scan flops, so a register that an ECO makes of
   one is not scanned.
 - The SRAM figures are estimates, and the SRAM layout is not part of the

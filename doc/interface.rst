@@ -487,8 +487,8 @@ Resets
    * - ``hresetn`` falls during an AHB access
      - The access ends with the two-cycle ERROR, starting at the next
        ``hclk`` edge. A write in it may or may not take effect, and is never
-       repeated. While ``hresetn`` stays low and no transfer starts,
-       ``ahb_hreadyout`` is high and ``ahb_hresp`` low
+       repeated. After the ERROR, while ``hresetn`` stays low and no
+       transfer starts, ``ahb_hreadyout`` is high and ``ahb_hresp`` low
    * - First AHB access after ``hresetn`` rises
      - An access sampled at the first or second ``hclk`` edge after
        ``hresetn`` rises ends with ERROR, and one sampled at the third or

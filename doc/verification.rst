@@ -241,6 +241,18 @@ ones. It reads the views that ``make handoff`` wrote, so run that first.
    * - The ``ahb`` run at 624 ps, beside its listed miss at 625 ps
      - ``make ahb-624``
      - The run at 625 ps, which must fail
+   * - Table writes around 505 ``rst_n`` pulses at 625 and 667 ps: a
+       write sampled after ``rst_n`` falls ends with OKAY and shows its
+       data, or ends with ERROR and leaves its entry unchanged
+     - ``make reset-write`` (RTL, LANES 2, 4 and 8), ``make
+       reset-write-netlist``
+     - Release 3.0's fabric half, whose ready synchronizer ignored the core
+       reset (``make reset-write-selftest``, 277 and 281 failing writes)
+   * - Wait states of 12,000 isolated and back-to-back accesses at 625 and
+       667 ps: four or five with two-flop synchronizers, at most eight with a
+       third stage in each
+     - ``make ahb-wait-states``
+     - A bound of four on the two-flop form
    * - Latency of 23 cycles at every level with random gaps
      - ``make latency``
      - An expected latency of 22, and a log with one write moved by a cycle
@@ -301,6 +313,13 @@ ones. It reads the views that ``make handoff`` wrote, so run that first.
      - ``scripts/compare_gds.tcl``
      - A GDS cut inside a record, and one with a coordinate moved
 
+The reset write check is described in ``tests/reset_write/README.rst``.
+It runs without delays, so it cannot show the races of a few picoseconds
+between flops that the specification's Resets section works through, nor
+a synchronizer that resolves an edge late. It writes only table entries,
+with ``hresetn`` high and no section running, and a write repeated with the
+same value would not show.
+
 Mutants
 -------
 
@@ -311,8 +330,8 @@ answered with better tests: a depth with bit 4 set (the 19-slice section of
 survivors remain, and neither can change an output. The sign-off runs on
 the locked bench and the gated RTL of release 2.0 give 29 of 30 and 19 of
 20 caught (run ``018-release-2.0``), and the 1.5 GHz configuration on
-release 3.0's layout gives the same (run ``024-release-3.0``), with the same
-two survivors:
+release 3.0's and 3.1's layouts gives the same (runs ``024-release-3.0``
+and ``025-release-3.1``), with the same two survivors:
 
 - The inverted select of the reset synchronizer's test bypass, stuck at 1 at
   its second AND input, gives ``(rst_n & test_mode) | second_stage``. The

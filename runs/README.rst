@@ -255,3 +255,15 @@ instance count adds taps and the twelve SRAMs.
      - 0 judged markers
      - 80,672 with 1,920 spare cells
      - 12,406
+   * - ``025-release-3.1``
+     - release from a shallow clone after the AHB reset mend: whole
+       sign-off of both grades with ``--record``, project checks, hand-off
+       views with the model check under both grades, release run of the
+       1.5 GHz grade
+     - +8.0 at 625 ps, +50.0 at 667 ps (sign-off)
+     - 0
+     - +8.5 at FF (sign-off, both modes)
+     - not reported
+     - 0 judged markers
+     - 81,391 with 1,920 spare cells
+     - 12,469
